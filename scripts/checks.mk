@@ -77,12 +77,12 @@ check-fail_merger-tm2_spacing:
 # that passes them, or stops on something else, fails this target.
 FAULTS := $(CHECKS)/faults
 
-.PHONY: fault-flat_timing fault-clock_tree fault-outline fault-decap fault-spare_cells fault-current_density \
-        fault-tm2_spacing
+.PHONY: fault-flat_timing fault-flat_parasitics fault-clock_tree fault-outline fault-decap fault-spare_cells \
+        fault-current_density fault-tm2_spacing
 
 check-faults:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k fault-flat_timing fault-clock_tree fault-outline fault-decap \
-	    fault-spare_cells fault-current_density fault-tm2_spacing
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k fault-flat_timing fault-flat_parasitics fault-clock_tree \
+	    fault-outline fault-decap fault-spare_cells fault-current_density fault-tm2_spacing
 
 # setup uncertainty above the period
 fault-flat_timing:
@@ -92,6 +92,15 @@ fault-flat_timing:
 	! FLAT_MODE=func FLAT_CORNER=slow CHECK_DIR=$(FAULTS)/flat_timing $(FLAT_ENV) TOP_SDC_DIR=$(FAULTS)/flat_timing/sdc \
 	    $(STA) scripts/flat_timing.tcl > $(FAULTS)/flat_timing/check.log 2>&1
 	grep "^FAIL func" $(FAULTS)/flat_timing/flat_timing_func_slow.rpt
+
+# the slice's parasitics with all but their first 20 nets left out
+fault-flat_parasitics:
+	@mkdir -p $(FAULTS)/flat_parasitics/slice
+	awk '/^\*D_NET/ {nets++} nets <= 20' $(SLICE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    > $(FAULTS)/flat_parasitics/slice/slow_1p08V_125C.spef
+	! FLAT_MODE=func FLAT_CORNER=slow CHECK_DIR=$(FAULTS)/flat_parasitics $(FLAT_ENV) \
+	    SLICE_PARASITICS=$(FAULTS)/flat_parasitics/slice $(STA) scripts/flat_timing.tcl > $(FAULTS)/flat_parasitics/check.log 2>&1
+	grep "connected drivers have no parasitics or partial ones" $(FAULTS)/flat_parasitics/check.log
 
 # a clock-path slew limit that no tree meets
 fault-clock_tree:

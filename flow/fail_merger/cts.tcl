@@ -1,6 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/common/clock_tree.tcl
+source [file dirname [info script]]/clock_fanout.tcl
 source [file dirname [info script]]/checks.tcl
 
 set fifo_macro RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -131,7 +132,7 @@ foreach point $points {
         if {$point eq [lindex $points end] && $k == $stages} break
         set repeater [odb::dbInst_create $block $buffer_master clk_spine_$spine_buffers]
         [$repeater findITerm A] connect $spine_net
-        set spine_net [odb::dbNet_create $block clk_spine_$spine_buffers]
+        set spine_net [odb::dbNet_create $block clk_spine_net_$spine_buffers]
         $spine_net setSigType CLOCK
         [$repeater findITerm X] connect $spine_net
         place_at $repeater [expr {$x0 + ($x1 - $x0) * $k / double($stages)}] \
@@ -177,6 +178,11 @@ foreach iterm $slice_clock_pins {
 detailed_placement
 
 attach_to_register_tree $fifo_clock_pins clk
+detailed_placement
+
+# The builder drove the sixteen leaf buffers of each small gated tree in the
+# drain fifo straight from its root. Those roots get a level of their own.
+puts "clock buffers added for the fanout limit: [split_clock_fanout 8 clk_split]"
 detailed_placement
 
 # branch balance
@@ -264,6 +270,16 @@ set roots [dict create gated [$gate_root findITerm A] ungated [$register_root fi
     slices [$slice_feed findITerm A]]
 set delay_master [$db findMaster sg13g2_buf_4]
 set stage_delay 0.13
+
+# The platform's clock wire estimate holds every layer at Metal2's resistance.
+# On the routed top of the first full pass it read the registers at 3.574 to
+# 4.050 ns and the slice port at 2.049 ns, against 3.039 to 3.526 ns and
+# 1.836 ns once extracted: the branches with long wires read 0.3 ns slow
+# against the slice branch's short ones, and the balance put the slices that
+# much late. Metal4's values read 3.181 to 3.650 ns and 1.935 ns on the same
+# layout, both branches 0.10 to 0.14 ns slow, so the balance and the repairs
+# after it use them.
+set_wire_rc -clock -layer Metal4
 set delay_count 0
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement

@@ -69,7 +69,10 @@ foreach bterm [$block getBTerms] {
     if {[string match *tie* [$first getName]]} continue
     if {[llength $iterms] == 1 && [$first getName] eq "sg13g2_buf_2"} continue
     set name [$bterm getName]
-    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+    # An instance name that ends in a bus index, such as port_buffer_x[3], is
+    # read back from parasitics as a bit of a bus and not found, so the
+    # buffer's name carries the index as a suffix.
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_[string map {[ _ ] {}} $name]]
     set inner [odb::dbNet_create $block port_net_$name]
     foreach iterm $iterms {
         $iterm disconnect

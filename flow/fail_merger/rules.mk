@@ -21,7 +21,7 @@ TOP_ENV := PROJECT_ROOT=$(CURDIR) SLICE_VIEWS=$(abspath $(TOP_SLICE_DIR)) SDC=$(
            REPORTS=$(TOP_BUILD)/reports THREADS=$(TOP_THREADS)
 
 .PHONY: fail_merger-synth fail_merger-floorplan fail_merger-pdn fail_merger-place fail_merger-modes \
-        fail_merger-ci fail_merger-cts fail_merger-route fail_merger-final fail_merger-gds
+        fail_merger-ci fail_merger-cts fail_merger-route fail_merger-eco fail_merger-final fail_merger-gds
 
 # A stamp is rewritten only when the content of its inputs changes, so the
 # stage behind it reruns only then.
@@ -51,6 +51,10 @@ fail_merger-cts: $(TOP_BUILD)/4_cts.odb
 
 # slice-boundary diodes, global route, repair and decap, then detailed route, antenna repair and filler cells
 fail_merger-route: $(TOP_BUILD)/5_route.odb
+
+# electrical repair on the extracted wires of the routed top, rerouted incrementally, with antenna repair,
+# new decap and filler
+fail_merger-eco: $(TOP_BUILD)/5_eco.odb
 
 # routed database, netlist, parasitics, timing in every mode, the filled GDS and a layout picture
 fail_merger-final: $(TOP_BUILD)/6_final.gds
@@ -111,7 +115,7 @@ $(TOP_BUILD)/reports/modes.rpt: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/modes.tcl $
 	cat $@
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/4_place.odb fail_merger-always
-	@$(STAMP) $@ $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/cts.tcl $(TOP_SCRIPTS) flow/common/clock_tree.tcl \
+	@$(STAMP) $@ $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_fanout.tcl $(TOP_SCRIPTS) flow/common/clock_tree.tcl \
 	    $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS) THREADS=$(TOP_THREADS)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
@@ -121,7 +125,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	cat $(TOP_BUILD)/reports/cts_tree.rpt $(TOP_BUILD)/reports/cts_slack.rpt
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb fail_merger-always
-	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_SCRIPTS) flow/common/decap.tcl \
+	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/resources.tcl $(TOP_SCRIPTS) flow/common/decap.tcl \
 	    $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS) THREADS=$(TOP_THREADS)
 
 $(TOP_BUILD)/5_route_grt.odb: $(TOP_BUILD)/route.stamp
@@ -145,15 +149,30 @@ TOP_FIFO_LEF := $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 TOP_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 TOP_SLICE_GDS := build/hash_slice/6_final.gds
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_route.odb fail_merger-always
-	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/modes.tcl $(TOP_FLOW)/stream.py \
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb fail_merger-always
+	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/resources.tcl \
+	    $(TOP_SCRIPTS) flow/common/decap.tcl flow/common/parasitics.tcl $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS) \
+	    THREADS=$(TOP_THREADS)
+
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.stamp
+	$(TOP_ENV) DATABASE=$(TOP_BUILD)/5_route.odb \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/logs/5_extract.log 2>&1 \
+	    || (tail -20 $(TOP_BUILD)/logs/5_extract.log; exit 1)
+	$(TOP_ENV) ROUTED=$(TOP_BUILD)/5_route.odb RESULT=$@ \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/5_eco.log 2>&1 \
+	    || (tail -20 $(TOP_BUILD)/logs/5_eco.log; rm -f $@; exit 1)
+	cat $(TOP_BUILD)/reports/eco_electrical_before.rpt
+	grep -E "cells new|nets to route|DRT-0199|ANT-0002" $(TOP_BUILD)/logs/5_eco.log | tail -6
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_eco.odb fail_merger-always
+	@$(STAMP) $@ $(TOP_BUILD)/5_eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/modes.tcl $(TOP_FLOW)/stream.py \
 	    $(TOP_SCRIPTS) flow/common/clock_tree.tcl flow/common/fill.py $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS) \
 	    $(TOP_SLICE_GDS) THREADS=$(TOP_THREADS)
 
 # database, netlist and parasitics, then timing in every mode, then the GDS
 # with the slice's and the macros' layouts merged, filled last
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/final.stamp
-	$(TOP_ENV) ROUTED=$(TOP_BUILD)/5_route.odb RESULT=$(TOP_BUILD)/6_final.odb IMAGE=runs/fail_merger/final.png \
+	$(TOP_ENV) ROUTED=$(TOP_BUILD)/5_eco.odb RESULT=$(TOP_BUILD)/6_final.odb IMAGE=runs/fail_merger/final.png \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 \
 	    || (tail -20 $(TOP_BUILD)/logs/6_final.log; rm -f $(TOP_BUILD)/6_final.odb; exit 1)
 	rm -f $(TOP_BUILD)/reports/final_modes.rpt
@@ -175,7 +194,8 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/final.stamp
 	    > $(TOP_BUILD)/logs/6_stream.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/6_stream.log; exit 1)
 	klayout -zz -rd input=$(TOP_BUILD)/6_final_unfilled.gds -rd output=$(TOP_BUILD)/6_final_filled.gds \
 	    -rd report=$(TOP_BUILD)/reports/fill.rpt \
-	    -rd filled_cells=hash_slice -rd top_metal2=1 -r flow/common/fill.py > $(TOP_BUILD)/logs/6_fill.log 2>&1 \
+	    -rd filled_cells=hash_slice -rd top_metal2=1 -rd dense_layers="10 30 50" \
+	    -r flow/common/fill.py > $(TOP_BUILD)/logs/6_fill.log 2>&1 \
 	    || (tail -20 $(TOP_BUILD)/logs/6_fill.log; exit 1)
 	mv $(TOP_BUILD)/6_final_filled.gds $@
 	cat $(TOP_BUILD)/reports/fill.rpt
