@@ -4,6 +4,7 @@ source $::env(PROJECT_ROOT)/flow/common/spare_cells.tcl
 source $::env(PROJECT_ROOT)/flow/common/decap.tcl
 source $::env(PROJECT_ROOT)/flow/common/parasitics.tcl
 source [file dirname [info script]]/resources.tcl
+source [file dirname [info script]]/eco_buffers.tcl
 
 # Post-route repair of the top on its extracted wires. Global-route estimates
 # read some long nets at half their extracted capacitance: the bist enable of
@@ -55,6 +56,7 @@ estimate_parasitics -placement
 read_corner_parasitics $stem $corners
 unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
 repair_design -slew_margin 20 -cap_margin 20
+puts "buffers for nets over a limit on their extracted wires: [buffer_violating_nets sg13g2_buf_8 eco_buffer]"
 
 # Unchanged cells are locked while the placer legalizes, so that only new and
 # resized cells move.

@@ -150,7 +150,7 @@ TOP_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcel
 TOP_SLICE_GDS := build/hash_slice/6_final.gds
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb fail_merger-always
-	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/resources.tcl \
+	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_buffers.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/resources.tcl \
 	    $(TOP_SCRIPTS) flow/common/decap.tcl flow/common/parasitics.tcl $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS) \
 	    THREADS=$(TOP_THREADS)
 
