@@ -149,15 +149,21 @@ proc wire_width {layer x0 y0 x1 y1} {
     return $width
 }
 
-# fewest cuts of a via array at the point between the two levels
-proc via_cuts {level x y} {
+# fewest cuts of a via array between the two levels that touches the segment. The solver places a via's two
+# nodes on the centre lines of the wires it joins, which can lie apart, so the array is looked for anywhere in the
+# box between them.
+proc via_cuts {level x0 y0 x1 y1} {
     global vias bucket
-    set key [expr {$x / $bucket}],[expr {$y / $bucket}]
     set found {}
-    if {[dict exists $vias $key]} {
+    set seen {}
+    foreach {x y} [list $x0 $y0 $x1 $y1] {
+        set key [expr {$x / $bucket}],[expr {$y / $bucket}]
+        if {$key in $seen || ![dict exists $vias $key]} continue
+        lappend seen $key
         foreach entry [dict get $vias $key] {
             lassign $entry left bottom right top bottom_level cut_layer cuts
-            if {$bottom_level == $level && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            if {$bottom_level == $level && max($x0, $x1) >= $left && min($x0, $x1) <= $right
+                    && max($y0, $y1) >= $bottom && min($y0, $y1) <= $top} {
                 lappend found [list $cuts $cut_layer]
             }
         }
@@ -207,7 +213,7 @@ foreach path $files {
             set unit um
         } else {
             set level [expr {min([[$tech findLayer $layer0] getRoutingLevel], [[$tech findLayer $layer1] getRoutingLevel])}]
-            lassign [via_cuts $level $x0 $y0] size limit_layer
+            lassign [via_cuts $level $x0 $y0 $x1 $y1] size limit_layer
             set unit cuts
         }
         if {$size eq "" || $size == 0} {
