@@ -151,18 +151,28 @@ TOP_SLICE_GDS := build/hash_slice/6_final.gds
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb fail_merger-always
 	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_buffers.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/resources.tcl \
-	    $(TOP_SCRIPTS) flow/common/decap.tcl flow/common/parasitics.tcl $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS) \
-	    THREADS=$(TOP_THREADS)
+	    $(TOP_SCRIPTS) flow/common/decap.tcl flow/common/parasitics.tcl flow/common/clock_tree.tcl $(TOP_CONSTRAINTS) \
+	    $(TOP_SLICE_VIEWS) $(TOP_SLICE_DIR)/hash_slice_typ.lib THREADS=$(TOP_THREADS)
 
+# A second round runs on the first's result only if the first left a net over a slew or load limit, or a clock
+# pin over 140 ps at the typical corner, on its extracted wires. Rerouting after the first round's buffers made
+# two nets of the drain macro's write data slower than before.
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.stamp
 	$(TOP_ENV) DATABASE=$(TOP_BUILD)/5_route.odb \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/logs/5_extract.log 2>&1 \
 	    || (tail -20 $(TOP_BUILD)/logs/5_extract.log; exit 1)
-	$(TOP_ENV) ROUTED=$(TOP_BUILD)/5_route.odb RESULT=$@ \
-	    $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/5_eco.log 2>&1 \
-	    || (tail -20 $(TOP_BUILD)/logs/5_eco.log; rm -f $@; exit 1)
-	cat $(TOP_BUILD)/reports/eco_electrical_before.rpt
-	grep -E "cells new|nets to route|DRT-0199|ANT-0002" $(TOP_BUILD)/logs/5_eco.log | tail -6
+	rm -f $(TOP_BUILD)/5_eco_*.odb $(TOP_BUILD)/reports/eco_*
+	last=; for round in 1 2; do \
+	    if [ -n "$$last" ] && [ ! -s $(TOP_BUILD)/reports/eco_$${last}_electrical.rpt ] \
+	        && [ ! -s $(TOP_BUILD)/reports/eco_$${last}_clock_slew.rpt ]; then break; fi; \
+	    input=$(TOP_BUILD)/5_route.odb; [ -z "$$last" ] || input=$(TOP_BUILD)/5_eco_$$last.odb; \
+	    $(TOP_ENV) ROUND=$$round ROUTED=$$input RESULT=$(TOP_BUILD)/5_eco_$$round.odb \
+	        $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/5_eco_$$round.log 2>&1 \
+	        || { tail -20 $(TOP_BUILD)/logs/5_eco_$$round.log; rm -f $@; exit 1; }; \
+	    cat $(TOP_BUILD)/reports/eco_$${round}_slack.rpt $(TOP_BUILD)/reports/eco_$${round}_electrical.rpt \
+	        $(TOP_BUILD)/reports/eco_$${round}_clock_slew.rpt; \
+	    last=$$round; \
+	done; cp $(TOP_BUILD)/5_eco_$$last.odb $@
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_eco.odb fail_merger-always
 	@$(STAMP) $@ $(TOP_BUILD)/5_eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/modes.tcl $(TOP_FLOW)/stream.py \
