@@ -20,17 +20,17 @@ hardened slice around a central spine.
 The block is **not signed off**. The slice is routed, repaired and filled at
 52.0% utilization, and its full `signoff` run passes every check but DRC, where
 only the kit's global TopMetal2 density stands open: a slice draws no
-TopMetal2, and that item is a `tool:` row. The top is routed with no
-routing violation, and its sign-off run without drc and lvs passes 21 checks, setup (+0.202 ns) and hold (+0.027 ns) among
-them, but fails on one antenna net, electrical limits at the drain FIFO, and
-a parasitics mismatch that stops its power and IR checks
-(runs/fail_merger/signoff-1.rst). The clock skew over both levels is 1.024 ns
-against 0.8 ns, and the flat check reads -0.466 ns of hold, a figure not yet
-trusted because that run left most of the slices' nets without parasitics.
-The top's filled GDS passes the TopMetal2 spacing check, and LVS matches in
-11 of 12 items, the twelfth waiting for the slice's sign-off. DRC on the top
-did not finish in this pass. Every open item stands in
-`signoff/pending` with its figure.
+TopMetal2, and that item is a `tool:` row (tried again with signoff 1.6d, with
+the same result). The top (run 11) is routed, repaired on its extracted wires
+and filled; its sign-off passes slack (setup +0.177 ns, hold +0.036 ns),
+antenna, parasitics, power (54.91 mW) and IR (0.221% against 1%), and leaves
+open one drain macro input over its slew limit, one clock pin over the
+typical-corner clock slew, LVS inside the slice (waiting for the slice's
+sign-off), and DRC: fill beside top-level wires that run in the slices' edge
+bands, and markers inside the kit's SRAM nested in the slice (a `tool:` row)
+(runs/fail_merger/11-repair-and-balance.rst, signoff-2.rst). Flat timing over
+both levels and the clock tree across the block pass. Every open item stands
+in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,23 +38,24 @@ did not finish in this pass. Every open item stands in
 | one slice saturated | 500 per 1,000 cycles | 500 | bench `test=slice_rate` |
 | acceptance to bank write | 12 cycles at most | 9 | bench `test=latency` |
 | marker to window-end word at 40% load | 1,738 cycles at most | 1,675 | bench `test=workload` |
-| mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI, `signoff --only mutants` |
+| mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/fail_merger/signoff-2.rst |
 | mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | runs/hash_slice/signoff-5.rst |
-| coverage, lines and branches | 90% | 99.6%, 99.5% | runs/hash_slice/signoff-5.rst |
+| coverage, lines and branches | 90% | slice 99.6%, 99.5%; top 98.9%, 98.5% | runs/hash_slice/signoff-5.rst, runs/fail_merger/signoff-1.rst |
 | slice cells (estimate) | 16,000 | 13,512 at `STASH_DEPTH` 16 | runs/hash_slice/01-synthesis.rst |
 | top cells (estimate) | 14,000 | 20,894 | runs/fail_merger/10-first-full-pass.rst |
 | slice setup and hold, routed, every mode and corner | 0 ns | +0.019 ns, +0.048 ns | runs/hash_slice/signoff-5.rst |
 | slice insertion delay, skew | 2.7 ns, 0.6 ns | 2.032 ns, 0.437 ns | runs/hash_slice/signoff-5.rst |
 | slice static IR drop at workload power | 0.6% | 0.095% (8.46 mW) | runs/hash_slice/signoff-5.rst |
 | slice utilization, outline | 52%, 1.5:1 | 52.0%, 1.492:1 | runs/hash_slice/12-outline-and-ports.rst |
-| decap share of free row area | at least 50% | 95.1% (slice) | runs/hash_slice/12-outline-and-ports.rst |
-| spare groups, one per 150 um square | every square | 42 of 42 (slice) | runs/hash_slice/12-outline-and-ports.rst |
-| top setup and hold, routed, every mode, both corners | 0 ns | +0.202 ns, +0.027 ns | runs/fail_merger/signoff-1.rst |
-| flat setup and hold over both levels | 0 ns | +0.033 ns, -0.466 ns (open) | runs/fail_merger/signoff-1.rst |
-| top insertion delay, from `clk` to the latest register | 5.1 ns | 3.438 ns | runs/fail_merger/signoff-1.rst |
-| clock skew over both levels | 0.8 ns | 1.024 ns (open) | runs/fail_merger/signoff-1.rst |
-| top global route | no overflow | 0 overflows | runs/fail_merger/09-strips-and-spine.rst |
-| top decap share, spare groups | at least 50%, every square | 93.7%, 12 of 120 windows with rows lack a group (open) | runs/fail_merger/signoff-1.rst |
+| decap share of free row area | at least 50% | 95.1% (slice), 93.7% (top) | runs/hash_slice/12-outline-and-ports.rst, runs/fail_merger/11-repair-and-balance.rst |
+| spare groups, one per 150 um square | every square | 42 of 42 (slice); top: 12 of 120 windows with rows lack one (open) | runs/fail_merger/11-repair-and-balance.rst |
+| top setup and hold, routed, every mode, both corners | 0 ns | +0.177 ns, +0.036 ns | runs/fail_merger/signoff-2.rst |
+| flat setup and hold over both levels, every mode, both corners | 0 ns | +0.058 ns, +0.036 ns | runs/fail_merger/11-repair-and-balance.rst |
+| top insertion delay, from `clk` to the latest register | 5.1 ns | 3.985 ns | runs/fail_merger/11-repair-and-balance.rst |
+| clock skew over both levels | 0.8 ns | 0.594 ns | runs/fail_merger/11-repair-and-balance.rst |
+| top static IR drop at workload power | 1.0% | 0.221% (54.91 mW) | runs/fail_merger/signoff-2.rst |
+| current density at 1.25 times the workload's power | 70% of the DC limit | 17.0% (top), 10% (slice) | runs/fail_merger/11-repair-and-balance.rst, runs/hash_slice/signoff-5.rst |
+| top global route | no overflow | 0 overflows | runs/fail_merger/11-repair-and-balance.rst |
 | SRAMs on one long edge of the slice | one long edge | the two short edges (not met, see the specification, section Floorplan) | `signoff/pending` |
 
 The top's own logic is above its estimate because each slice queue holds 32
@@ -85,6 +86,7 @@ Other targets:
 | target | what it builds |
 |---|---|
 | `make hash_slice-place`, `make fail_merger-place` | a level through placement |
+| `make fail_merger-eco` | the top routed and repaired on its extracted wires |
 | `make check-hash_slice`, `make check-fail_merger` | the project's own sign-off checks on the final layouts |
 | `make check-faults` | each own check run once on a bad input, where it must fail |
 | `make dft` | the scan shift simulation through every chain and the four-state reset simulation |
@@ -96,10 +98,13 @@ Other targets:
 ## Required tools
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS signs a
-  level off. One item stands open as a fault of the command (a `tool:` row in
-  `signoff/pending`): it holds the slice alone to the kit's global TopMetal2
-  density, although TopMetal2 is the top's layer. The top's own DRC run, which
-  covers TopMetal2 over the whole die, stands in for it.
+  level off. Two items stand open as faults of the command (`tool:` rows in
+  `signoff/pending`). It holds the slice alone to the kit's global TopMetal2
+  density, although TopMetal2 is the top's layer; the top's own DRC run, which
+  covers TopMetal2 over the whole die, stands in for it. And at the top it
+  checks inside the kit's single-port SRAM where that sits in the slice's GDS,
+  whose cell the kit draws off the 5 nm grid, while the slice's own run takes
+  the same SRAM as a black box; that run stands in for it.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
   Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`).
 - The IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
