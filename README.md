@@ -22,7 +22,7 @@ The block is **not signed off**. The slice is routed, repaired and filled at
 only the kit's global TopMetal2 density stands open: a slice draws no
 TopMetal2, and that item is a `tool:` row (tried again with signoff 1.6d, with
 the same result). The top (run 11) is routed, repaired on its extracted wires
-and filled; its sign-off passes slack (setup +0.177 ns, hold +0.036 ns),
+and filled; its full sign-off run says SIGNOFF OPEN and passes slack (setup +0.177 ns, hold +0.036 ns),
 antenna, parasitics, power (54.91 mW) and IR (0.221% against 1%), and leaves
 open one drain macro input over its slew limit, one clock pin over the
 typical-corner clock slew, LVS inside the slice (waiting for the slice's
@@ -40,7 +40,7 @@ in `signoff/pending` with its figure.
 | marker to window-end word at 40% load | 1,738 cycles at most | 1,675 | bench `test=workload` |
 | mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/fail_merger/signoff-2.rst |
 | mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | runs/hash_slice/signoff-5.rst |
-| coverage, lines and branches | 90% | slice 99.6%, 99.5%; top 98.9%, 98.5% | runs/hash_slice/signoff-5.rst, runs/fail_merger/signoff-1.rst |
+| coverage, lines and branches | 90% | slice 99.6%, 99.5%; top 98.9%, 98.5% | runs/hash_slice/signoff-5.rst, runs/fail_merger/signoff-2.rst |
 | slice cells (estimate) | 16,000 | 13,512 at `STASH_DEPTH` 16 | runs/hash_slice/01-synthesis.rst |
 | top cells (estimate) | 14,000 | 20,894 | runs/fail_merger/10-first-full-pass.rst |
 | slice setup and hold, routed, every mode and corner | 0 ns | +0.019 ns, +0.048 ns | runs/hash_slice/signoff-5.rst |
