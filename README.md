@@ -30,7 +30,10 @@ sign-off), and DRC: fill beside top-level wires that run in the slices' edge
 bands, and markers inside the kit's SRAM nested in the slice (a `tool:` row)
 (runs/fail_merger/11-repair-and-balance.rst, signoff-2.rst). Flat timing over
 both levels and the clock tree across the block pass. Every open item stands
-in `signoff/pending` with its figure.
+in `signoff/pending` with its figure. The repair stage's second round and its
+buffers at the loads came after run 11 and have run only on a copy of that
+run's routed database, and `make signoff` and `make handoff` have not yet run
+end to end from a clean checkout.
 
 | target | specification | measured | run |
 |---|---|---|---|
