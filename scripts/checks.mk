@@ -136,8 +136,10 @@ fault-decap:
 # every spare removed from the slice
 fault-spare_cells:
 	@mkdir -p $(FAULTS)/spare_cells
-	echo 'read_db $(SLICE_FINAL); foreach inst [[ord::get_db_block] getInsts] {' \
-	    'if {[string match spare_* [$$inst getName]]} {odb::dbInst_destroy $$inst}};' \
+	rm -f $(FAULTS)/spare_cells/bare.odb
+	echo 'read_db $(SLICE_FINAL); foreach net [[ord::get_db_block] getNets] {$$net setDoNotTouch 0};' \
+	    'foreach inst [[ord::get_db_block] getInsts] {' \
+	    'if {[string match spare_* [$$inst getName]]} {$$inst setDoNotTouch 0; odb::dbInst_destroy $$inst}};' \
 	    'write_db $(FAULTS)/spare_cells/bare.odb' > $(FAULTS)/spare_cells/make.tcl
 	$(OPENROAD) $(FAULTS)/spare_cells/make.tcl > $(FAULTS)/spare_cells/make.log 2>&1
 	! CHECK_ODB=$(FAULTS)/spare_cells/bare.odb CHECK_DIR=$(FAULTS)/spare_cells $(OPENROAD) scripts/spare_cells.tcl \
