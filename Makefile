@@ -191,10 +191,10 @@ $(SLICE)/5_eco.odb: $(SLICE)/eco.stamp
 
 $(SLICE)/final.stamp: $(SLICE)/5_eco.odb always
 	@$(STAMP) $@ $< $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/modes.tcl $(SLICE_SCRIPTS) $(SLICE_CONSTRAINTS) \
-	    flow/common/clock_tree.tcl flow/common/parasitics.tcl flow/common/fill.py THREADS=$(THREADS)
+	    flow/common/clock_tree.tcl flow/common/parasitics.tcl THREADS=$(THREADS)
 
 # The SRAM's GDS holds empty placeholder cells, which the merge must let pass.
-$(SLICE)/6_final.gds: $(SLICE)/final.stamp
+$(SLICE)/6_final_unfilled.gds: $(SLICE)/final.stamp
 	$(OPENROAD) $(SLICE_FLOW)/final.tcl > $(SLICE)/logs/6_final.log 2>&1 \
 	    || (tail -20 $(SLICE)/logs/6_final.log; rm -f $(SLICE)/6_final.odb; exit 1)
 	rm -f $(SLICE)/reports/final_modes.rpt
@@ -212,8 +212,16 @@ $(SLICE)/6_final.gds: $(SLICE)/final.stamp
 	    -rd out_file=$(SLICE)/6_final_unfilled.gds -rd tech_file=$(SLICE)/klayout.lyt \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
 	    > $(SLICE)/logs/6_stream.log 2>&1 || (tail -20 $(SLICE)/logs/6_stream.log; exit 1)
+
+# density fill of the streamed slice, a stage of its own
+$(SLICE)/fill.stamp: $(SLICE)/6_final_unfilled.gds always
+	@$(STAMP) $@ $< flow/common/fill.py
+
+# The metals are filled only inside the extent of the drawn layout, which the abstract obstructs, since the top
+# routes in the margin around it.
+$(SLICE)/6_final.gds: $(SLICE)/fill.stamp
 	klayout -zz -rd input=$(SLICE)/6_final_unfilled.gds -rd output=$(SLICE)/6_final_filled.gds -rd report=$(SLICE)/reports/fill.rpt \
-	    -rd dense_layers="10 30" -r flow/common/fill.py > $(SLICE)/logs/6_fill.log 2>&1 || (tail -20 $(SLICE)/logs/6_fill.log; exit 1)
+	    -rd dense_layers="10 30" -rd keep_to_drawn=1 -r flow/common/fill.py > $(SLICE)/logs/6_fill.log 2>&1 || (tail -20 $(SLICE)/logs/6_fill.log; exit 1)
 	mv $(SLICE)/6_final_filled.gds $@
 	cat $(SLICE)/reports/fill.rpt
 
@@ -261,15 +269,18 @@ include scripts/dft.mk
 
 .PHONY: signoff signoff-hash_slice signoff-fail_merger
 
+# SIGNOFF_FLAGS=--record renews the recorded figures in runs/signoff.csv after a change that moves them
+SIGNOFF_FLAGS ?=
+
 # every level from its sources to a filled GDS, the signoff command on each, then the project's own checks
 signoff: signoff-hash_slice signoff-fail_merger
 	$(MAKE) --no-print-directory -k check-hash_slice check-fail_merger dft
 
 signoff-hash_slice: hash_slice-gds
-	signoff run signoff/hash_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/hash_slice
+	signoff run signoff/hash_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/hash_slice
 
 signoff-fail_merger: fail_merger-gds signoff-hash_slice
-	signoff run signoff/fail_merger.toml -j $(SIGNOFF_JOBS) --out build/signoff/fail_merger
+	signoff run signoff/fail_merger.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/fail_merger
 
 # hand-off views for chip integration: GDS, LEF, Liberty, netlists, parasitics, constraints, the spare-cell
 # maps and the supply figures of the last sign-off runs

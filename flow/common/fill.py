@@ -139,6 +139,18 @@ for inst in top.each_inst():
     if inst.cell.name in filled:
         blocks.insert(box)
 
+# A hardened block's abstract obstructs only the extent of its drawn layout, so the level above may route in the
+# margin between that extent and the block's edge. With keep_to_drawn set, the metals are filled only inside that
+# extent, kept from its edge by each layer's keep-out, so that no fill stands beside the upper level's wires there.
+metal_bound = inside
+if globals().get("keep_to_drawn", "") == "1":
+    extent = pya.Region()
+    for metal in METALS:
+        extent += drawn(metal[0], False)
+    if extent.is_empty():
+        raise RuntimeError("keep_to_drawn: no drawn metal to bound the fill")
+    metal_bound = inside & pya.Region(extent.bbox())
+
 lines = []
 before = {}
 for layer in [ACTIV, GATPOLY] + [metal[0] for metal in METALS if metal[0] != TOP_METAL2] + [TOP_METAL2]:
@@ -151,15 +163,16 @@ for layer, large, small, gap, keepout, blocked in METALS:
         obstacles += macros.sized(um(keepout))
     if layer != TOP_METAL2:
         obstacles += blocks.sized(um(keepout))
-    free = inside - obstacles
+    bound = metal_bound if metal_bound is inside else metal_bound.sized(-um(keepout))
+    free = bound - obstacles
     if layer in (126, TOP_METAL2):
-        free = inside.sized(-um(2.0)) - obstacles
+        free = bound.sized(-um(2.0)) - obstacles
     placed = grid_boxes(free, large, gap)
     if small:
         placed += grid_boxes(free - placed.sized(um(gap)), small, gap)
     if layer in dense:
         near = drawn(layer, blocked).sized(um(TILE_KEEPOUT)) + macros.sized(um(TILE_KEEPOUT)) + blocks.sized(um(keepout))
-        placed += tiles(inside - near - placed.sized(um(SLOT)))
+        placed += tiles(bound - near - placed.sized(um(SLOT)))
     top.shapes(layout.layer(layer, FILL)).insert(placed)
 
 # Activ and GatPoly only outside every cell and macro, since no device layer may be drawn over a cell
