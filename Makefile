@@ -81,8 +81,8 @@ hash_slice-final: $(SLICE)/6_final.gds
 # LEF abstract and timing models of the routed slice, for the top
 hash_slice-views: $(SLICE_VIEW_FILES)
 
-# the whole slice flow to the filled GDS and the views
-hash_slice-gds: hash_slice-final hash_slice-views
+# the whole slice flow to the filled GDS, the views and the transistor-level netlist
+hash_slice-gds: hash_slice-final hash_slice-views $(SLICE)/6_final.cdl
 
 # the placed slice held to the floorplan and scan targets
 hash_slice-check: $(SLICE)/reports/check_floorplan.rpt
@@ -235,6 +235,13 @@ $(SLICE_VIEW_FILES) &: $(SLICE)/views.stamp
 	        || { tail -20 $(SLICE)/logs/7_views_$$corner.log; exit 1; }; \
 	done
 
+# the routed slice's transistor-level netlist, for the top's LVS inside the slice
+$(SLICE)/cdl.stamp: $(SLICE)/6_final.gds always
+	@$(STAMP) $@ $(SLICE)/6_final.odb $(SLICE_FLOW)/cdl.tcl
+
+$(SLICE)/6_final.cdl: $(SLICE)/cdl.stamp
+	$(OPENROAD) $(SLICE_FLOW)/cdl.tcl > $(SLICE)/logs/7_cdl.log 2>&1 || { tail -20 $(SLICE)/logs/7_cdl.log; exit 1; }
+
 # views of the placed slice, so that CI can synthesise and check the top without routing the slice
 SLICE_PLACED_VIEW_FILES := $(SLICE)/views_placed/hash_slice.lef $(SLICE)/views_placed/hash_slice_slow.lib \
                            $(SLICE)/views_placed/hash_slice_fast.lib $(SLICE)/views_placed/hash_slice_typ.lib
@@ -282,21 +289,22 @@ signoff-hash_slice: hash_slice-gds
 signoff-fail_merger: fail_merger-gds signoff-hash_slice
 	signoff run signoff/fail_merger.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/fail_merger
 
-# hand-off views for chip integration: GDS, LEF, Liberty, netlists, parasitics, constraints, the spare-cell
-# maps and the supply figures of the last sign-off runs
+# hand-off views for chip integration: GDS, LEF, Liberty, netlists (in CDL too), parasitics, constraints,
+# the spare-cell maps and the supply figures of the last sign-off runs
 HANDOFF := build/handoff
 
 .PHONY: handoff
 
-handoff: hash_slice-gds fail_merger-gds
+handoff: hash_slice-gds fail_merger-gds fail_merger-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/hash_slice $(HANDOFF)/fail_merger
 	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final_slow.spef $(SLICE)/6_final_fast.spef \
 	    $(SLICE)/views/hash_slice.lef $(SLICE)/views/hash_slice_slow.lib $(SLICE)/views/hash_slice_fast.lib \
-	    $(SLICE)/views/hash_slice_typ.lib $(SLICE)/spare_cells.csv $(SLICE)/scan_chains.txt $(HANDOFF)/hash_slice/
+	    $(SLICE)/views/hash_slice_typ.lib $(SLICE)/6_final.cdl $(SLICE)/spare_cells.csv $(SLICE)/scan_chains.txt \
+	    $(HANDOFF)/hash_slice/
 	cp constraints/hash_slice/*.sdc $(HANDOFF)/hash_slice/
 	cp build/fail_merger/6_final.gds build/fail_merger/6_final.v build/fail_merger/6_final.spef \
-	    build/fail_merger/spare_cells.csv build/fail_merger/scan_chains.txt $(HANDOFF)/fail_merger/
+	    $(TOP_VIEW_FILES) build/fail_merger/spare_cells.csv build/fail_merger/scan_chains.txt $(HANDOFF)/fail_merger/
 	cp constraints/fail_merger/*.sdc $(HANDOFF)/fail_merger/
 	for level in hash_slice fail_merger; do \
 	    cp build/signoff/$$level/ir/VDD.voltage.csv build/signoff/$$level/ir/VSS.voltage.csv \

@@ -21,7 +21,12 @@ TOP_ENV := PROJECT_ROOT=$(CURDIR) SLICE_VIEWS=$(abspath $(TOP_SLICE_DIR)) SDC=$(
            REPORTS=$(TOP_BUILD)/reports THREADS=$(TOP_THREADS)
 
 .PHONY: fail_merger-synth fail_merger-floorplan fail_merger-pdn fail_merger-place fail_merger-modes \
-        fail_merger-ci fail_merger-cts fail_merger-route fail_merger-eco fail_merger-final fail_merger-gds
+        fail_merger-ci fail_merger-cts fail_merger-route fail_merger-eco fail_merger-final fail_merger-gds \
+        fail_merger-views
+
+TOP_VIEW_FILES := $(TOP_BUILD)/views/fail_merger.lef $(TOP_BUILD)/views/fail_merger.cdl \
+                  $(TOP_BUILD)/views/fail_merger_slow.lib $(TOP_BUILD)/views/fail_merger_fast.lib \
+                  $(TOP_BUILD)/views/fail_merger_typ.lib
 
 # A stamp is rewritten only when the content of its inputs changes, so the
 # stage behind it reruns only then.
@@ -58,6 +63,9 @@ fail_merger-eco: $(TOP_BUILD)/5_eco.odb
 
 # routed database, netlist, parasitics, timing in every mode, the filled GDS and a layout picture
 fail_merger-final: $(TOP_BUILD)/6_final.gds
+
+# hand-off views of the routed top: LEF abstract, a timing model for each corner, CDL netlist
+fail_merger-views: $(TOP_VIEW_FILES)
 
 # the whole top from its sources to the filled GDS, with the routed slice behind it
 fail_merger-gds: hash_slice-gds fail_merger-final
@@ -210,3 +218,15 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/final.stamp
 	mv $(TOP_BUILD)/6_final_filled.gds $@
 	cat $(TOP_BUILD)/reports/fill.rpt
 	$(PYTHON_EXE) scripts/tm2_spacing.py $@ --report $(TOP_BUILD)/reports/tm2_spacing.rpt
+
+$(TOP_BUILD)/views.stamp: $(TOP_BUILD)/6_final.gds build/hash_slice/6_final.cdl fail_merger-always
+	@$(STAMP) $@ $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/views.tcl flow/common/platform.tcl $(TOP_SLICE_VIEWS) \
+	    $(TOP_SLICE_DIR)/hash_slice_typ.lib build/hash_slice/6_final.cdl
+
+# one corner a session
+$(TOP_VIEW_FILES) &: $(TOP_BUILD)/views.stamp
+	for corner in slow fast typ; do \
+	    $(TOP_ENV) DATABASE=$(TOP_BUILD)/6_final.odb VIEWS=$(TOP_BUILD)/views SLICE_CDL=build/hash_slice/6_final.cdl \
+	        CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_BUILD)/logs/7_views_$$corner.log 2>&1 \
+	        || { tail -20 $(TOP_BUILD)/logs/7_views_$$corner.log; exit 1; }; \
+	done

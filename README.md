@@ -98,6 +98,33 @@ Other targets:
 
 `build/` holds every result and is never committed.
 
+## Hand-off
+
+`make handoff` gathers the views of both levels in `build/handoff/LEVEL`:
+
+| view | `hash_slice` | `fail_merger` |
+|---|---|---|
+| layout | `6_final.gds`, filled | `6_final.gds`, filled, with the slices and SRAMs merged |
+| abstract | `hash_slice.lef` | `fail_merger.lef` |
+| timing models | `hash_slice_slow.lib`, `_typ.lib`, `_fast.lib` | `fail_merger_slow.lib`, `_typ.lib`, `_fast.lib` |
+| netlists | `6_final.v`, `6_final.cdl` | `6_final.v`, `fail_merger.cdl` |
+| parasitics | `6_final_slow.spef`, `6_final_fast.spef` | `6_final.spef` (nominal) |
+| constraints | SDC of each mode | SDC of each mode |
+| test | `scan_chains.txt`, `spare_cells.csv` | `scan_chains.txt`, `spare_cells.csv` |
+| supply | static drop maps, current density, power | static drop maps, current density, power |
+
+- Each timing model is written in a session that holds its corner alone.
+  The top's models are of the functional mode (`test_mode`, `scan_en` and
+  `mbist_en` at 0), with the clock trees built: their arcs count from the
+  `clk` and `pclk` ports and carry the trees' insertion delay. Drivers, loads,
+  derates and uncertainty are left to the level that reads them.
+- The CDL netlists name the kit's standard cells and SRAMs without defining
+  them; the kit's CDL files define them, and the top's netlist also needs the
+  slice's.
+- The top's supply pins, VDD and VSS, are six TopMetal2 pins each, 30 x 12 um,
+  three at the south edge and three at the north edge; the slice's are its
+  TopMetal1 straps, which the top joins from TopMetal2.
+
 ## Required tools
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS signs a
