@@ -29,3 +29,6 @@ fail_merger/10-first-full-pass,fail_merger,final,0.346,0.000,0.027,0,,,a4fc13a
 fail_merger/signoff-1,fail_merger,signoff,0.202,,0.027,0,,709062,a4fc13a
 fail_merger/11-repair-and-balance,fail_merger,final,0.326,0.000,0.034,0,,710682,e69d771
 fail_merger/signoff-2,fail_merger,signoff,0.177,,0.036,0,5,710682,e69d771
+hash_slice/signoff-6,hash_slice,signoff,0.019,,0.048,0,1,613550,6871be7
+fail_merger/12-repair-and-fill,fail_merger,final,0.330,0.000,0.035,0,,710858,6871be7
+fail_merger/signoff-3,fail_merger,signoff,0.182,,0.033,0,1,710858,6871be7

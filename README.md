@@ -17,23 +17,21 @@ hardened slice around a central spine.
 
 ## Status
 
-The block is **not signed off**. The slice is routed, repaired and filled at
-52.0% utilization, and its full `signoff` run passes every check but DRC, where
-only the kit's global TopMetal2 density stands open: a slice draws no
-TopMetal2, and that item is a `tool:` row (tried again with signoff 1.6d, with
-the same result). The top (run 11) is routed, repaired on its extracted wires
-and filled; its full sign-off run says SIGNOFF OPEN and passes slack (setup +0.177 ns, hold +0.036 ns),
-antenna, parasitics, power (54.91 mW) and IR (0.221% against 1%), and leaves
-open one drain macro input over its slew limit, one clock pin over the
-typical-corner clock slew, LVS inside the slice (waiting for the slice's
-sign-off), and DRC: fill beside top-level wires that run in the slices' edge
-bands, and markers inside the kit's SRAM nested in the slice (a `tool:` row)
-(runs/fail_merger/11-repair-and-balance.rst, signoff-2.rst). Flat timing over
-both levels and the clock tree across the block pass. Every open item stands
-in `signoff/pending` with its figure. The repair stage's second round and its
-buffers at the loads came after run 11 and have run only on a copy of that
-run's routed database, and `make signoff` and `make handoff` have not yet run
-end to end from a clean checkout.
+The block is **not signed off**. Both levels are routed, repaired, filled and
+streamed by `make signoff` (run 12 of the top, flow of commit 6871be7). The
+slice's full `signoff` run passes every check but DRC, where only the kit's
+global TopMetal2 density stands open: a slice draws no TopMetal2, and that
+item is a `tool:` row (runs/hash_slice/signoff-6.rst). The top's full run
+(runs/fail_merger/signoff-3.rst) passes slack (setup +0.182 ns, hold
++0.033 ns), electrical, clocks, antenna, parasitics, power (54.91 mW) and IR
+(0.221% against 1%); the slice's fill now keeps off the top's wires, so DRC
+leaves only markers inside the kit's SRAM nested in the slice (a `tool:`
+row). LVS inside the slice and the levels check wait for the slice's own
+sign-off, and 12 of 120 spare-cell windows at the top lack a group. Flat
+timing over both levels and the clock tree across the block pass. Every open
+item stands in `signoff/pending` with its figure. `make signoff` has run on
+the incremental build, where each stage reran as its inputs' content changed;
+no run from an empty `build/` is recorded.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,23 +39,23 @@ end to end from a clean checkout.
 | one slice saturated | 500 per 1,000 cycles | 500 | bench `test=slice_rate` |
 | acceptance to bank write | 12 cycles at most | 9 | bench `test=latency` |
 | marker to window-end word at 40% load | 1,738 cycles at most | 1,675 | bench `test=workload` |
-| mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/fail_merger/signoff-2.rst |
-| mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | runs/hash_slice/signoff-5.rst |
-| coverage, lines and branches | 90% | slice 99.6%, 99.5%; top 98.9%, 98.5% | runs/hash_slice/signoff-5.rst, runs/fail_merger/signoff-2.rst |
+| mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/fail_merger/signoff-3.rst |
+| mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | runs/hash_slice/signoff-6.rst |
+| coverage, lines and branches | 90% | slice 99.6%, 99.5%; top 98.9%, 98.5% | runs/hash_slice/signoff-6.rst, runs/fail_merger/signoff-3.rst |
 | slice cells (estimate) | 16,000 | 13,512 at `STASH_DEPTH` 16 | runs/hash_slice/01-synthesis.rst |
 | top cells (estimate) | 14,000 | 20,894 | runs/fail_merger/10-first-full-pass.rst |
-| slice setup and hold, routed, every mode and corner | 0 ns | +0.019 ns, +0.048 ns | runs/hash_slice/signoff-5.rst |
-| slice insertion delay, skew | 2.7 ns, 0.6 ns | 2.032 ns, 0.437 ns | runs/hash_slice/signoff-5.rst |
-| slice static IR drop at workload power | 0.6% | 0.095% (8.46 mW) | runs/hash_slice/signoff-5.rst |
+| slice setup and hold, routed, every mode and corner | 0 ns | +0.019 ns, +0.048 ns | runs/hash_slice/signoff-6.rst |
+| slice insertion delay, skew | 2.7 ns, 0.6 ns | 2.032 ns, 0.437 ns | runs/hash_slice/signoff-6.rst |
+| slice static IR drop at workload power | 0.6% | 0.095% (8.46 mW) | runs/hash_slice/signoff-6.rst |
 | slice utilization, outline | 52%, 1.5:1 | 52.0%, 1.492:1 | runs/hash_slice/12-outline-and-ports.rst |
-| decap share of free row area | at least 50% | 95.1% (slice), 93.7% (top) | runs/hash_slice/12-outline-and-ports.rst, runs/fail_merger/11-repair-and-balance.rst |
-| spare groups, one per 150 um square | every square | 42 of 42 (slice); top: 12 of 120 windows with rows lack one (open) | runs/fail_merger/11-repair-and-balance.rst |
-| top setup and hold, routed, every mode, both corners | 0 ns | +0.177 ns, +0.036 ns | runs/fail_merger/signoff-2.rst |
-| flat setup and hold over both levels, every mode, both corners | 0 ns | +0.058 ns, +0.036 ns | runs/fail_merger/11-repair-and-balance.rst |
-| top insertion delay, from `clk` to the latest register | 5.1 ns | 3.985 ns | runs/fail_merger/11-repair-and-balance.rst |
-| clock skew over both levels | 0.8 ns | 0.594 ns | runs/fail_merger/11-repair-and-balance.rst |
-| top static IR drop at workload power | 1.0% | 0.221% (54.91 mW) | runs/fail_merger/signoff-2.rst |
-| current density at 1.25 times the workload's power | 70% of the DC limit | 17.0% (top), 10% (slice) | runs/fail_merger/11-repair-and-balance.rst, runs/hash_slice/signoff-5.rst |
+| decap share of free row area | at least 50% | 95.1% (slice), 93.7% (top) | runs/hash_slice/signoff-6.rst, runs/fail_merger/signoff-3.rst |
+| spare groups, one per 150 um square | every square | 42 of 42 (slice); top: 12 of 120 windows with rows lack one (open) | runs/fail_merger/signoff-3.rst |
+| top setup and hold, routed, every mode, both corners | 0 ns | +0.182 ns, +0.033 ns | runs/fail_merger/signoff-3.rst |
+| flat setup and hold over both levels, every mode, both corners | 0 ns | +0.058 ns, +0.033 ns | runs/fail_merger/signoff-3.rst |
+| top insertion delay, from `clk` to the latest register | 5.1 ns | 3.981 ns | runs/fail_merger/signoff-3.rst |
+| clock skew over both levels | 0.8 ns | 0.586 ns | runs/fail_merger/signoff-3.rst |
+| top static IR drop at workload power | 1.0% | 0.221% (54.91 mW) | runs/fail_merger/signoff-3.rst |
+| current density at 1.25 times the workload's power | 70% of the DC limit | 17.0% (top), 10.0% (slice) | runs/fail_merger/signoff-3.rst, runs/hash_slice/signoff-6.rst |
 | top global route | no overflow | 0 overflows | runs/fail_merger/11-repair-and-balance.rst |
 | SRAMs on one long edge of the slice | one long edge | the two short edges (not met, see the specification, section Floorplan) | `signoff/pending` |
 
