@@ -91,10 +91,15 @@ Other targets:
 | `make check-hash_slice`, `make check-fail_merger` | the project's own sign-off checks on the final layouts |
 | `make check-faults` | each own check run once on a bad input, where it must fail |
 | `make dft` | the scan shift simulation through every chain and the four-state reset simulation |
-| `make signoff` | every level from a clean checkout to a filled GDS, `signoff` on each, then the own checks |
+| `make signoff` | every level from a clean checkout to a filled GDS, `signoff` on each, then the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS, LEF, Liberty, netlists, parasitics, SDC, spare-cell maps and supply figures in `build/handoff` |
 
 `build/` holds every result and is never committed.
+
+The top's `drc` runs the kit's decks side by side, one of them at up to 15 GB:
+with `SIGNOFF_JOBS=10` a 47 GB machine ran out of memory and the command
+stopped that deck (runs/fail_merger/signoff-3.rst). A rerun at 8 jobs with
+16 GB of swap added finished; `SIGNOFF_JOBS` defaults to 6.
 
 ## Hand-off
 
