@@ -2,9 +2,9 @@ Repair on extracted wires at the loads, and the slice's fill kept off the top's 
 ====================================================================================
 
 Run 12 took the top from its routed database (run 11's, unchanged) through the
-repair stage and the final stage again (``make -j2 signoff``, 6 threads for the
-top's stages, flow of commit 6871be7), after the readings of run 11 and its
-sign-off run, signoff-2. Synthesis, floorplan, placement, tree and routing
+repair stage (``make fail_merger-eco``) and the final stage (within
+``make -j2 signoff``), 6 threads for the top's stages, flow of commit 6871be7,
+after the readings of run 11 and its sign-off run, signoff-2. Synthesis, floorplan, placement, tree and routing
 were not rerun; their inputs had not changed.
 
 What signoff-2 showed
