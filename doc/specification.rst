@@ -839,3 +839,10 @@ shift simulation through every chain, a four-state simulation in which no
 control output is unknown after reset, flat timing across the hierarchy, the
 floorplan and scan targets, and each target above that the command does not
 measure.
+
+The kit's density rules are global over a die, and TopMetal2 belongs to the
+top, so a slice alone can never meet the TopMetal2 density rule. The slice's
+sign-off therefore runs without the density deck. Density is judged by the
+top's DRC, whose density deck reads the whole merged GDS, the slices' own fill
+included. Each slice is filled on Metal1 to TopMetal1 inside the extent of its
+drawn layout, and the top fills its own area on every layer.

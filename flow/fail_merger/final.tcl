@@ -1,5 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
+source $::env(PROJECT_ROOT)/flow/common/parasitics.tcl
 
 set fifo_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 read_kit_timing $fifo_macro {slow fast}
@@ -29,10 +30,8 @@ write_db $final.odb
 write_def $final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $final.v
 
-# The platform's rules hold one RC model, so one extraction serves both corners.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final.spef
+# nominal parasitics, and those of the slow and fast corners as sign-off scales them
+extract_corner_parasitics $final
 
 report_design_area
 

@@ -1,6 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/common/spare_cells.tcl
+source $::env(PROJECT_ROOT)/flow/common/spare_sites.tcl
 source [file dirname [info script]]/checks.tcl
 
 set fifo_macro RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -50,8 +51,10 @@ puts "fifo read flops moved to their pins: $read_flops"
 set scan_chain_file [file dirname $::env(RESULT)]/scan_chains.txt
 source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
-# spare groups, fixed once legalized
+# spare groups, each held on legal sites inside its own window before the
+# rest is legalized, and fixed once legalized
 set spares [insert_spare_groups 150.0]
+hold_spare_groups $spares 150.0
 
 # port buffers
 # buffer_ports passes over some ports, among them those that case analysis

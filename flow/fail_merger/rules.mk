@@ -103,7 +103,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/pdn.stamp
 	    || (tail -20 $(TOP_BUILD)/logs/3_pdn.log; rm -f $@; exit 1)
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/3_pdn.odb fail_merger-always
-	@$(STAMP) $@ $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SCRIPTS) $(TOP_CONSTRAINTS) \
+	@$(STAMP) $@ $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/place.tcl flow/common/spare_sites.tcl $(TOP_SCRIPTS) $(TOP_CONSTRAINTS) \
 	    $(TOP_SLICE_VIEWS) THREADS=$(TOP_THREADS)
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/place.stamp
@@ -184,7 +184,7 @@ $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.stamp
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_eco.odb fail_merger-always
 	@$(STAMP) $@ $(TOP_BUILD)/5_eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/modes.tcl $(TOP_FLOW)/stream.py \
-	    $(TOP_SCRIPTS) flow/common/clock_tree.tcl flow/common/fill.py $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS) \
+	    $(TOP_SCRIPTS) flow/common/clock_tree.tcl flow/common/parasitics.tcl flow/common/fill.py $(TOP_CONSTRAINTS) $(TOP_SLICE_VIEWS) \
 	    $(TOP_SLICE_GDS) THREADS=$(TOP_THREADS)
 
 # database, netlist and parasitics, then timing in every mode, then the GDS
