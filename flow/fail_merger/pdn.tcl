@@ -66,23 +66,29 @@ foreach keepout $keepouts {
 }
 
 # taps
-# Each rail gets three TopMetal2 taps on the ring's north bar and three on its
-# south bar, at a sixth, a half and five sixths of the die width. They are the
-# feed points of the drop analysis.
+# Each rail gets three TopMetal2 taps on the north edge and three on the south
+# edge, near a sixth, a half and five sixths of the die width. They are the
+# feed points of the drop analysis and what the chip's grid joins. A tap runs
+# from the die edge to its own ring bar. The taps of the inner bar pass the
+# outer bar through a gap cut into it, and the outer net's vias under the gap
+# go with it, because TopMetal2 is the top metal and a chip wire can reach an
+# inner tap no other way.
 set top_metal2 [$tech findLayer TopMetal2]
 set core [$block getCoreArea]
-set die_width [[$block getDieArea] dx]
-set tap_length [ord::microns_to_dbu 30.0]
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    set bterm [odb::dbBTerm_create $net $net_name]
-    $bterm setIoType INOUT
-    $bterm setSigType [$net getSigType]
-    foreach edge {north south} {
+set die [$block getDieArea]
+set die_width [$die dx]
+set tap_width [ord::microns_to_dbu 30.0]
+set inner_offset [ord::microns_to_dbu 45.0]
+set gap_margin [ord::microns_to_dbu 6.0]
+set taps [dict create]
+foreach edge {north south} {
+    # ring bars of this edge, outer first
+    set bars {}
+    foreach net_name {VDD VSS} {
         set bar ""
-        foreach swire [$net getSWires] {
+        foreach swire [[$block findNet $net_name] getSWires] {
             foreach box [$swire getWires] {
-                if {[$box getTechLayer] ne $top_metal2 || [$box getDX] < [$core dx]} continue
+                if {[$box isVia] || [$box getTechLayer] ne $top_metal2 || [$box getDX] < [$core dx]} continue
                 if {($edge eq "north" && [$box yMin] > [$core yMax]) ||
                     ($edge eq "south" && [$box yMax] < [$core yMin])} {
                     set bar $box
@@ -92,13 +98,64 @@ foreach net_name {VDD VSS} {
         if {$bar eq ""} {
             error "no TopMetal2 ring bar of $net_name on the $edge edge"
         }
-        foreach share {1 3 5} {
-            set x [expr {$share * $die_width / 6}]
-            set pin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $pin $top_metal2 [expr {$x - $tap_length / 2}] [$bar yMin] \
-                [expr {$x + $tap_length / 2}] [$bar yMax]
-            $pin setPlacementStatus FIRM
+        set distance [expr {$edge eq "north" ? [$die yMax] - [$bar yMax] : [$bar yMin] - [$die yMin]}]
+        lappend bars [list $distance $net_name $bar]
+    }
+    lassign [lsort -integer -index 0 $bars] outer inner
+
+    foreach share {1 3 5} {
+        set centre [expr {$share * $die_width / 6}]
+        foreach {place offset} [list $outer 0 $inner $inner_offset] {
+            lassign $place distance net_name bar
+            set x0 [expr {$centre + $offset - $tap_width / 2}]
+            set x1 [expr {$x0 + $tap_width}]
+            if {$edge eq "north"} {
+                set y0 [$bar yMin]
+                set y1 [$die yMax]
+            } else {
+                set y0 [$die yMin]
+                set y1 [$bar yMax]
+            }
+
+            # gap in the outer bar
+            if {$offset} {
+                lassign $outer outer_distance outer_net outer_bar
+                set gap_x0 [expr {$x0 - $gap_margin}]
+                set gap_x1 [expr {$x1 + $gap_margin}]
+                set swire [$outer_bar getSWire]
+                set layer [$outer_bar getTechLayer]
+                set type [$outer_bar getWireShapeType]
+                set bar_box [list [$outer_bar xMin] [$outer_bar yMin] [$outer_bar xMax] [$outer_bar yMax]]
+                odb::dbSBox_destroy $outer_bar
+                lassign $bar_box bx0 by0 bx1 by1
+                odb::dbSBox_create $swire $layer $bx0 $by0 $gap_x0 $by1 $type
+                set right [odb::dbSBox_create $swire $layer $gap_x1 $by0 $bx1 $by1 $type]
+                foreach outer_swire [[$block findNet $outer_net] getSWires] {
+                    foreach box [$outer_swire getWires] {
+                        if {![$box isVia]} continue
+                        if {[$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1 || [$box yMax] <= $by0 || [$box yMin] >= $by1} continue
+                        odb::dbSBox_destroy $box
+                    }
+                }
+                set outer [list $outer_distance $outer_net $right]
+            }
+
+            # tap from the die edge to the bar
+            set swire [$bar getSWire]
+            odb::dbSBox_create $swire $top_metal2 $x0 $y0 $x1 $y1 [$bar getWireShapeType]
+            dict lappend taps $net_name [list $x0 $y0 $x1 $y1]
         }
+    }
+}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+    foreach tap [dict get $taps $net_name] {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $top_metal2 {*}$tap
+        $pin setPlacementStatus FIRM
     }
     puts "$net_name: [llength [$bterm getBPins]] taps on TopMetal2"
 }
