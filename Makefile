@@ -271,6 +271,7 @@ include flow/fail_merger/rules.mk
 
 include scripts/checks.mk
 include scripts/dft.mk
+include scripts/sdc.mk
 
 # sign-off
 
@@ -295,7 +296,7 @@ HANDOFF := build/handoff
 
 .PHONY: handoff
 
-handoff: hash_slice-gds fail_merger-gds fail_merger-views
+handoff: hash_slice-gds fail_merger-gds fail_merger-views sdc-standalone
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/hash_slice $(HANDOFF)/fail_merger
 	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final_slow.spef $(SLICE)/6_final_fast.spef \
@@ -304,8 +305,12 @@ handoff: hash_slice-gds fail_merger-gds fail_merger-views
 	    $(HANDOFF)/hash_slice/
 	cp constraints/hash_slice/*.sdc $(HANDOFF)/hash_slice/
 	cp build/fail_merger/6_final.gds build/fail_merger/6_final.v build/fail_merger/6_final.spef \
+	    build/fail_merger/6_final_slow.spef build/fail_merger/6_final_fast.spef \
 	    $(TOP_VIEW_FILES) build/fail_merger/spare_cells.csv build/fail_merger/scan_chains.txt $(HANDOFF)/fail_merger/
 	cp constraints/fail_merger/*.sdc $(HANDOFF)/fail_merger/
+	for level in hash_slice fail_merger; do \
+	    mkdir -p $(HANDOFF)/$$level/sdc && cp $(HANDOFF_SDC)/$$level/*.sdc $(HANDOFF)/$$level/sdc/ || exit 1; \
+	done
 	for level in hash_slice fail_merger; do \
 	    cp build/signoff/$$level/ir/VDD.voltage.csv build/signoff/$$level/ir/VSS.voltage.csv \
 	        build/checks/$$level/current_density.rpt $(HANDOFF)/$$level/ || exit 1; \

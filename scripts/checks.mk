@@ -82,7 +82,7 @@ FAULTS := $(CHECKS)/faults
 
 check-faults:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k fault-flat_timing fault-flat_parasitics fault-clock_tree \
-	    fault-outline fault-decap fault-spare_cells fault-current_density fault-tm2_spacing
+	    fault-outline fault-decap fault-spare_cells fault-current_density fault-tm2_spacing fault-sdc_readback
 
 # setup uncertainty above the period
 fault-flat_timing:
@@ -167,3 +167,21 @@ fault-tm2_spacing:
 	! $(PYTHON_EXE) scripts/tm2_spacing.py $(FAULTS)/tm2_spacing/close.gds \
 	    --report $(FAULTS)/tm2_spacing/tm2_spacing.rpt > $(FAULTS)/tm2_spacing/check.log 2>&1
 	grep "^FAIL tm2-spacing *1 places" $(FAULTS)/tm2_spacing/tm2_spacing.rpt
+
+# The integration notes' figure tables, from the last sign-off runs and own checks, with the clock arrival at the
+# register and SRAM clock pins measured over both levels. RUN names the runs and COMMIT their flow's commit, for
+# example: make integration-tables RUN="run 12 and sign-off signoff-3" COMMIT=6871be7
+INSERTION_DIR ?= $(CHECKS)/fail_merger
+
+.PHONY: integration-tables
+
+integration-tables:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "name the runs and their commit: RUN=... COMMIT=..."; exit 1; }
+	@mkdir -p $(INSERTION_DIR)/logs
+	for corner in $(FLAT_CORNERS); do \
+	    log=$(INSERTION_DIR)/logs/clock_insertion_$$corner.log; \
+	    FLAT_MODE=func FLAT_CORNER=$$corner CHECK_DIR=$(INSERTION_DIR) $(FLAT_ENV) $(STA) scripts/clock_insertion.tcl \
+	        > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/integration_tables.py --run "$(RUN)" --commit "$(COMMIT)" --signoff $(dir $(TOP_SIGNOFF)) \
+	    --checks $(CHECKS) --clock-insertion $(INSERTION_DIR)

@@ -152,5 +152,5 @@ stopped that deck (runs/fail_merger/signoff-3.rst). A rerun at 8 jobs with
 | `flow/` | synthesis settings and the project's own OpenROAD stages by level |
 | `scripts/` | the floorplan check and the project's own sign-off checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes and their generated tables |
 | `runs/` | the run table and a record of each run that decided something |
