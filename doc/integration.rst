@@ -320,8 +320,10 @@ Metal-only fixes
 
 Spare cells are placed at both levels for fixes that change metal layers only.
 They stand in groups, one in each window of at most 150 um square over the
-rows, in the row nearest the window's centre. Every input is tied off, and
-the flops are on no scan chain.
+rows. In the slice a group goes into the row nearest its window's centre. At
+the top it is held on free sites of a row inside its window before the rest
+of the cells are legalized, so that the gates and flops of a group stay in one
+window. Every input is tied off, and the flops are on no scan chain.
 
 .. list-table:: One spare group
    :header-rows: 1

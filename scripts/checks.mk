@@ -77,12 +77,12 @@ check-fail_merger-tm2_spacing:
 # that passes them, or stops on something else, fails this target.
 FAULTS := $(CHECKS)/faults
 
-.PHONY: fault-flat_timing fault-flat_parasitics fault-clock_tree fault-outline fault-decap fault-spare_cells \
+.PHONY: fault-flat_timing fault-flat_parasitics fault-clock_tree fault-outline fault-decap fault-spare_cells fault-spare_group \
         fault-current_density fault-tm2_spacing
 
 check-faults:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k fault-flat_timing fault-flat_parasitics fault-clock_tree \
-	    fault-outline fault-decap fault-spare_cells fault-current_density fault-tm2_spacing fault-sdc_readback
+	    fault-outline fault-decap fault-spare_cells fault-spare_group fault-current_density fault-tm2_spacing fault-sdc_readback
 
 # setup uncertainty above the period
 fault-flat_timing:
@@ -145,6 +145,19 @@ fault-spare_cells:
 	! CHECK_ODB=$(FAULTS)/spare_cells/bare.odb CHECK_DIR=$(FAULTS)/spare_cells $(OPENROAD) scripts/spare_cells.tcl \
 	    > $(FAULTS)/spare_cells/check.log 2>&1
 	grep "^FAIL windows" $(FAULTS)/spare_cells/spare_cells.rpt
+
+# one spare group removed from the top, whose window must then be the one that lacks a group
+fault-spare_group:
+	@mkdir -p $(FAULTS)/spare_group
+	rm -f $(FAULTS)/spare_group/bare.odb
+	echo 'read_db $(TOP_FINAL); foreach net [[ord::get_db_block] getNets] {$$net setDoNotTouch 0};' \
+	    'foreach inst [[ord::get_db_block] getInsts] {' \
+	    'if {[string match spare_0_* [$$inst getName]]} {$$inst setDoNotTouch 0; odb::dbInst_destroy $$inst}};' \
+	    'write_db $(FAULTS)/spare_group/bare.odb' > $(FAULTS)/spare_group/make.tcl
+	$(OPENROAD) $(FAULTS)/spare_group/make.tcl > $(FAULTS)/spare_group/make.log 2>&1
+	! CHECK_ODB=$(FAULTS)/spare_group/bare.odb CHECK_DIR=$(FAULTS)/spare_group $(OPENROAD) scripts/spare_cells.tcl \
+	    > $(FAULTS)/spare_group/check.log 2>&1
+	grep "^FAIL windows .* 1 lack one$$" $(FAULTS)/spare_group/spare_cells.rpt
 
 # one segment of the slice's grid carrying an ampere
 fault-current_density:

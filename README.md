@@ -93,6 +93,8 @@ Other targets:
 | `make dft` | the scan shift simulation through every chain and the four-state reset simulation |
 | `make signoff` | every level from a clean checkout to a filled GDS, `signoff` on each, then the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS, LEF, Liberty, netlists, parasitics, SDC, spare-cell maps and supply figures in `build/handoff` |
+| `make sdc-readback` | the stand-alone SDC of each level, mode and corner timed against the project's SDC |
+| `make integration-tables RUN=... COMMIT=...` | the figure tables of the integration notes from the last sign-off runs and own checks |
 
 `build/` holds every result and is never committed.
 
@@ -111,8 +113,8 @@ stopped that deck (runs/fail_merger/signoff-3.rst). A rerun at 8 jobs with
 | abstract | `hash_slice.lef` | `fail_merger.lef` |
 | timing models | `hash_slice_slow.lib`, `_typ.lib`, `_fast.lib` | `fail_merger_slow.lib`, `_typ.lib`, `_fast.lib` |
 | netlists | `6_final.v`, `6_final.cdl` | `6_final.v`, `fail_merger.cdl` |
-| parasitics | `6_final_slow.spef`, `6_final_fast.spef` | `6_final.spef` (nominal) |
-| constraints | SDC of each mode | SDC of each mode |
+| parasitics | `6_final_slow.spef`, `6_final_fast.spef` | `6_final_slow.spef`, `6_final_fast.spef`, `6_final.spef` (nominal) |
+| constraints | `sdc/MODE_CORNER.sdc`, and the project's SDC of each mode | `sdc/MODE_CORNER.sdc`, and the project's SDC of each mode |
 | test | `scan_chains.txt`, `spare_cells.csv` | `scan_chains.txt`, `spare_cells.csv` |
 | supply | static drop maps, current density, power | static drop maps, current density, power |
 
@@ -124,9 +126,17 @@ stopped that deck (runs/fail_merger/signoff-3.rst). A rerun at 8 jobs with
 - The CDL netlists name the kit's standard cells and SRAMs without defining
   them; the kit's CDL files define them, and the top's netlist also needs the
   slice's.
-- The top's supply pins, VDD and VSS, are six TopMetal2 pins each, 30 x 12 um,
-  three at the south edge and three at the north edge; the slice's are its
-  TopMetal1 straps, which the top joins from TopMetal2.
+- The stand-alone SDC files write every port delay as a number for their
+  mode and corner. The project's own SDC counts them from the mean clock
+  arrival through a helper of the sign-off command, which an integrator does
+  not have. `make sdc-readback` times both on the final netlists and
+  parasitics and compares worst setup, hold and every port's slack.
+- The top's supply pins, VDD and VSS, are six TopMetal2 taps each, three at the
+  south edge and three at the north edge, each running from the die edge to
+  its own ring bar (VDD 30 x 19.58 um, VSS 30 x 37.58 um through gaps in the
+  VDD bar). The slice's are its TopMetal1 straps, which the top joins from
+  TopMetal2. The integration notes give the pin table, clocks, resets, test,
+  supply figures and metal-only fixes.
 
 ## Required tools
 
