@@ -133,31 +133,25 @@ fault-decap:
 	    > $(FAULTS)/decap/check.log 2>&1
 	grep "^FAIL decap" $(FAULTS)/decap/decap.rpt
 
-# every spare removed from the slice
-fault-spare_cells:
-	@mkdir -p $(FAULTS)/spare_cells
-	rm -f $(FAULTS)/spare_cells/bare.odb
-	echo 'read_db $(SLICE_FINAL); foreach net [[ord::get_db_block] getNets] {$$net setDoNotTouch 0};' \
+# spares removed from a final layout, after which the window check must fail
+# arguments: case, database, instance pattern, the failing line expected
+define spare_fault
+fault-$(1):
+	@mkdir -p $(FAULTS)/$(1)
+	rm -f $(FAULTS)/$(1)/bare.odb
+	echo 'read_db $(2); foreach net [[ord::get_db_block] getNets] {$$$$net setDoNotTouch 0};' \
 	    'foreach inst [[ord::get_db_block] getInsts] {' \
-	    'if {[string match spare_* [$$inst getName]]} {$$inst setDoNotTouch 0; odb::dbInst_destroy $$inst}};' \
-	    'write_db $(FAULTS)/spare_cells/bare.odb' > $(FAULTS)/spare_cells/make.tcl
-	$(OPENROAD) $(FAULTS)/spare_cells/make.tcl > $(FAULTS)/spare_cells/make.log 2>&1
-	! CHECK_ODB=$(FAULTS)/spare_cells/bare.odb CHECK_DIR=$(FAULTS)/spare_cells $(OPENROAD) scripts/spare_cells.tcl \
-	    > $(FAULTS)/spare_cells/check.log 2>&1
-	grep "^FAIL windows" $(FAULTS)/spare_cells/spare_cells.rpt
+	    'if {[string match $(3) [$$$$inst getName]]} {$$$$inst setDoNotTouch 0; odb::dbInst_destroy $$$$inst}};' \
+	    'write_db $(FAULTS)/$(1)/bare.odb' > $(FAULTS)/$(1)/make.tcl
+	$(OPENROAD) $(FAULTS)/$(1)/make.tcl > $(FAULTS)/$(1)/make.log 2>&1
+	! CHECK_ODB=$(FAULTS)/$(1)/bare.odb CHECK_DIR=$(FAULTS)/$(1) $(OPENROAD) scripts/spare_cells.tcl \
+	    > $(FAULTS)/$(1)/check.log 2>&1
+	grep "$(4)" $(FAULTS)/$(1)/spare_cells.rpt
+endef
 
-# one spare group removed from the top, whose window must then be the one that lacks a group
-fault-spare_group:
-	@mkdir -p $(FAULTS)/spare_group
-	rm -f $(FAULTS)/spare_group/bare.odb
-	echo 'read_db $(TOP_FINAL); foreach net [[ord::get_db_block] getNets] {$$net setDoNotTouch 0};' \
-	    'foreach inst [[ord::get_db_block] getInsts] {' \
-	    'if {[string match spare_0_* [$$inst getName]]} {$$inst setDoNotTouch 0; odb::dbInst_destroy $$inst}};' \
-	    'write_db $(FAULTS)/spare_group/bare.odb' > $(FAULTS)/spare_group/make.tcl
-	$(OPENROAD) $(FAULTS)/spare_group/make.tcl > $(FAULTS)/spare_group/make.log 2>&1
-	! CHECK_ODB=$(FAULTS)/spare_group/bare.odb CHECK_DIR=$(FAULTS)/spare_group $(OPENROAD) scripts/spare_cells.tcl \
-	    > $(FAULTS)/spare_group/check.log 2>&1
-	grep "^FAIL windows .* 1 lack one$$" $(FAULTS)/spare_group/spare_cells.rpt
+# every spare of the slice, and one group of the top, whose window must be the only one left without a group
+$(eval $(call spare_fault,spare_cells,$(SLICE_FINAL),spare_*,^FAIL windows))
+$(eval $(call spare_fault,spare_group,$(TOP_FINAL),spare_0_*,^FAIL windows .* 1 lack one$$$$))
 
 # one segment of the slice's grid carrying an ampere
 fault-current_density:
