@@ -50,14 +50,9 @@ Layers and keep-outs
 Both levels route signals on Metal2 to Metal5. Metal1 carries the cells' own
 pins and the row rails. The slice's grid uses Metal5 and TopMetal1, and the
 top's grid uses TopMetal1 and TopMetal2, whose stripes cross the slices. The
-LEF abstract obstructs every layer from Metal1 to TopMetal2 over the outline.
-TopMetal2 is the kit's top metal, so no chip wire can pass over the block and
-the chip routes around it.
-
-The obstruction ends 7.58 um below the north edge, at the top of the block's
-supply ring. The block's fill reaches into that strip on Metal1 to Metal5,
-TopMetal1 and Activ, so the chip must keep its wires out of the whole
-outline, that strip included.
+LEF abstract obstructs every layer from Metal1 to TopMetal2 over the whole
+outline. TopMetal2 is the kit's top metal, so no chip wire can pass over the
+block and the chip routes around it.
 
 The block needs no halo of its own. Inside its outline it keeps a margin
 without rows, 40.32 um at the west and east edges and 41.58 um at the north
@@ -69,7 +64,8 @@ them (the kit's TM2.bR). The bars lie 7.58 um or more inside the outline, so a
 line outside the outline always meets that rule.
 
 The GDS of both levels is filled, the slice on Metal1 to TopMetal1 and the top
-on every metal up to TopMetal2. The chip's own fill keeps off the outline.
+on Activ and every metal up to TopMetal2, up to the outline. The chip's own
+fill keeps off the outline.
 
 Clocks
 ------
