@@ -32,3 +32,6 @@ fail_merger/signoff-2,fail_merger,signoff,0.177,,0.036,0,5,710682,e69d771
 hash_slice/signoff-6,hash_slice,signoff,0.019,,0.048,0,1,613550,6871be7
 fail_merger/12-repair-and-fill,fail_merger,final,0.330,0.000,0.035,0,,710858,6871be7
 fail_merger/signoff-3,fail_merger,signoff,0.182,,0.033,0,1,710858,6871be7
+hash_slice/signoff-7,hash_slice,signoff,0.019,,0.048,0,0,613550,2c3177d
+fail_merger/13-spare-sites-and-taps,fail_merger,final,0.304,0.000,0.023,0,,710907,91b818f
+fail_merger/signoff-4,fail_merger,signoff,0.178,,0.014,0,,710907,91b818f

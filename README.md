@@ -13,50 +13,54 @@ own clock, and a March C- controller tests all 12 SRAMs. The block is built in
 IHP SG13G2 for 115 MHz at the slow corner, as four placed copies of one
 hardened slice around a central spine.
 
-![slice, routed](runs/hash_slice/final.png)
+![top, routed: four slices around the spine with the FIFO SRAMs](runs/fail_merger/final.png)
 
 ## Status
 
-The block is **not signed off**. Both levels are routed, repaired, filled and
-streamed by `make signoff` (run 12 of the top, flow of commit 6871be7). The
-slice's full `signoff` run passes every check but DRC, where only the kit's
-global TopMetal2 density stands open: a slice draws no TopMetal2, and that
-item is a `tool:` row (runs/hash_slice/signoff-6.rst). The top's full run
-(runs/fail_merger/signoff-3.rst) passes slack (setup +0.182 ns, hold
-+0.033 ns), electrical, clocks, antenna, parasitics, power (54.91 mW) and IR
-(0.221% against 1%); the slice's fill now keeps off the top's wires, so DRC
-leaves only markers inside the kit's SRAM nested in the slice (a `tool:`
-row). LVS inside the slice and the levels check wait for the slice's own
-sign-off, and 12 of 120 spare-cell windows at the top lack a group. Flat
-timing over both levels and the clock tree across the block pass. Every open
-item stands in `signoff/pending` with its figure. `make signoff` has run on
-the incremental build, where each stage reran as its inputs' content changed;
-no run from an empty `build/` is recorded.
+Both levels are routed, repaired, filled and signed off. The slice's full
+`signoff` run gives SIGNOFF PASS under the specification's limits, in which
+the slice runs no density deck (runs/hash_slice/signoff-7.rst). The top's
+release run gives SIGNOFF PASS on run 13's layout, with the slice as a black
+box and density judged over the merged GDS (runs/fail_merger/release-1.rst);
+its full run without `drc` passed the same checks (runs/fail_merger/signoff-4.rst).
+The project's own checks pass on that layout: flat timing over both levels,
+the clock tree across the block, decap, spare groups in 120 of 120 windows of
+the top, current density, TopMetal2 spacing, scan shift through all 14 chains
+and the four-state runs. A clean `make signoff` from an empty `build/` on
+commit 91b818f reproduced the slice and the top's routed database bit for bit
+up to the fill; its sign-off of the top was still running at this commit. The
+one target that stays unmet is the slice's SRAM placement on one long edge,
+which the specification's floorplan section explains.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| ingress rate, load rising to 40% | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
-| one slice saturated | 500 per 1,000 cycles | 500 | bench `test=slice_rate` |
-| acceptance to bank write | 12 cycles at most | 9 | bench `test=latency` |
-| marker to window-end word at 40% load | 1,738 cycles at most | 1,675 | bench `test=workload` |
-| mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/fail_merger/signoff-3.rst |
-| mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | runs/hash_slice/signoff-6.rst |
-| coverage, lines and branches | 90% | slice 99.6%, 99.5%; top 98.9%, 98.5% | runs/hash_slice/signoff-6.rst, runs/fail_merger/signoff-3.rst |
+| ingress rate, load rising to 40% | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, runs/fail_merger/signoff-4.rst, 91b818f |
+| one slice saturated | 500 per 1,000 cycles | 500 | bench `test=slice_rate`, runs/fail_merger/signoff-4.rst, 91b818f |
+| acceptance to bank write | 12 cycles at most | 9 | bench `test=latency`, runs/fail_merger/signoff-4.rst, 91b818f |
+| marker to window-end word at 40% load | 1,738 cycles at most | 1,675 | bench `test=workload`, runs/fail_merger/signoff-4.rst, 91b818f |
+| MBIST on the final netlist | March C- passes, an injected SRAM fault is flagged | passes at both levels | gatesim `final/test=mbist`, runs/fail_merger/signoff-4.rst, runs/hash_slice/signoff-7.rst |
+| mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/fail_merger/signoff-4.rst, 91b818f |
+| mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | runs/hash_slice/signoff-7.rst, 2c3177d |
+| coverage, lines and branches | 90% | slice 99.6%, 99.5%; top 98.9%, 98.5% | runs/hash_slice/signoff-7.rst, runs/fail_merger/signoff-4.rst |
 | slice cells (estimate) | 16,000 | 13,512 at `STASH_DEPTH` 16 | runs/hash_slice/01-synthesis.rst |
 | top cells (estimate) | 14,000 | 20,894 | runs/fail_merger/10-first-full-pass.rst |
-| slice setup and hold, routed, every mode and corner | 0 ns | +0.019 ns, +0.048 ns | runs/hash_slice/signoff-6.rst |
-| slice insertion delay, skew | 2.7 ns, 0.6 ns | 2.032 ns, 0.437 ns | runs/hash_slice/signoff-6.rst |
-| slice static IR drop at workload power | 0.6% | 0.095% (8.46 mW) | runs/hash_slice/signoff-6.rst |
+| slice setup and hold, routed, every mode and corner | 0 ns | +0.019 ns, +0.048 ns | runs/hash_slice/signoff-7.rst, 2c3177d |
+| slice insertion delay, skew | 2.7 ns, 0.6 ns | 2.032 ns, 0.437 ns | runs/hash_slice/signoff-7.rst, 2c3177d |
+| slice static IR drop at workload power | 0.6% | 0.095% (8.46 mW) | runs/hash_slice/signoff-7.rst, 2c3177d |
 | slice utilization, outline | 52%, 1.5:1 | 52.0%, 1.492:1 | runs/hash_slice/12-outline-and-ports.rst |
-| decap share of free row area | at least 50% | 95.1% (slice), 93.7% (top) | runs/hash_slice/signoff-6.rst, runs/fail_merger/signoff-3.rst |
-| spare groups, one per 150 um square | every square | 42 of 42 (slice); top: 12 of 120 windows with rows lack one (open) | runs/fail_merger/signoff-3.rst |
-| top setup and hold, routed, every mode, both corners | 0 ns | +0.182 ns, +0.033 ns | runs/fail_merger/signoff-3.rst |
-| flat setup and hold over both levels, every mode, both corners | 0 ns | +0.058 ns, +0.033 ns | runs/fail_merger/signoff-3.rst |
-| top insertion delay, from `clk` to the latest register | 5.1 ns | 3.981 ns | runs/fail_merger/signoff-3.rst |
-| clock skew over both levels | 0.8 ns | 0.586 ns | runs/fail_merger/signoff-3.rst |
-| top static IR drop at workload power | 1.0% | 0.221% (54.91 mW) | runs/fail_merger/signoff-3.rst |
-| current density at 1.25 times the workload's power | 70% of the DC limit | 17.0% (top), 10.0% (slice) | runs/fail_merger/signoff-3.rst, runs/hash_slice/signoff-6.rst |
-| top global route | no overflow | 0 overflows | runs/fail_merger/11-repair-and-balance.rst |
+| slice die area | 1,214,000 um2 at most | 1,213,696 um2 | runs/hash_slice/signoff-7.rst, 2c3177d |
+| top die area | 7,460,000 um2 at most | 7,450,173 um2 | runs/fail_merger/signoff-4.rst, 91b818f |
+| decap share of free row area | at least 50% | 95.1% (slice), 93.7% (top) | runs/fail_merger/signoff-4.rst, 91b818f |
+| spare groups, one per 150 um square | every square | 42 of 42 (slice), 120 of 120 (top) | runs/fail_merger/signoff-4.rst, 91b818f |
+| top setup and hold, routed, every mode and corner | 0 ns | +0.178 ns, +0.014 ns | runs/fail_merger/signoff-4.rst, 91b818f |
+| flat setup and hold over both levels, every mode, both corners | 0 ns | +0.058 ns, +0.014 ns | runs/fail_merger/signoff-4.rst, 91b818f |
+| top insertion delay, from `clk` to the latest register | 5.1 ns | 3.844 ns | runs/fail_merger/signoff-4.rst, 91b818f |
+| clock skew over both levels | 0.8 ns | 0.579 ns | runs/fail_merger/signoff-4.rst, 91b818f |
+| top static IR drop at workload power | 1.0% | 0.279% (54.91 mW) | runs/fail_merger/signoff-4.rst, 91b818f |
+| static drop of both levels at 1.25 times the workload's power | 2% per rail | 0.43% (VDD), 0.36% (VSS) | runs/fail_merger/signoff-4.rst, runs/hash_slice/signoff-7.rst |
+| current density at 1.25 times the workload's power | 70% of the DC limit | 18.8% (top), 10.0% (slice) | runs/fail_merger/signoff-4.rst, 91b818f |
+| stand-alone SDC against the project's, every mode, slow and fast | same worst setup and hold | within 0.1 ps, 12 of 12 | `make sdc-readback`, runs/fail_merger/sdc-readback-1.rst, 14991c9 |
+| top global route | no overflow | 0 overflows | runs/fail_merger/13-spare-sites-and-taps.rst |
 | SRAMs on one long edge of the slice | one long edge | the two short edges (not met, see the specification, section Floorplan) | `signoff/pending` |
 
 The top's own logic is above its estimate because each slice queue holds 32
