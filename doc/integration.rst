@@ -458,6 +458,12 @@ port and set no mode, which the top's constraints set. Drivers, loads,
 derates and clock uncertainty are left out of every model, for the level
 that reads it to apply.
 
+The top's models give ``min_clock_tree_path`` and ``max_clock_tree_path``
+values on ``clk`` (2.348 and 1.163 ns at the slow corner) that are in the
+wrong order and match none of the measured arrivals. They are not meant for
+balancing the chip's tree. The clock arrival tables above give the block's
+insertion delay.
+
 The parasitics of each level come from one nominal extraction, scaled by
 1.12 for the slow corner and 0.88 for the fast one, as sign-off times them.
 The top's file holds the top's own nets, and the slice's file is read once

@@ -648,7 +648,10 @@ uses TopMetal1 and TopMetal2 for power. TopMetal2 crosses the slices'
 TopMetal1 pins, and TopMetal1 straps in the spine and the die margins carry
 current between the north and south edges. Each rail has six taps on
 TopMetal2, three on the north edge and three on the south edge, which are the
-sources of the top's IR analysis.
+sources of the top's IR analysis. Every tap reaches from the die edge to its
+own ring bar. The VDD bar is the outer one, so it is cut where each VSS tap
+passes it, because TopMetal2 is the top metal and the chip can join a tap only
+from outside the outline on that layer.
 
 The static drop limit is 2% per rail at 1.25 times the sustained workload's
 power, at the full insertion rate. Static drop is linear in current, which
@@ -662,7 +665,10 @@ run side by side for more than 50 um (the PDK's TM2.bR), in straps and rings
 alike. Decap fills at least half of the free row area. A group of tied-off
 spare gates and unscanned spare flops stands in every 150 um square of rows,
 and their positions are handed over as the spare-cell map for metal-only
-fixes.
+fixes. The gates and flops of a group must share its square. At the top a
+group is therefore held on free sites of a row inside its square before the
+other cells are legalized, since a square beside an inner FIFO macro can hold
+a single row that the FIFO's read registers also fill.
 
 Timing budgets
 --------------

@@ -35,3 +35,7 @@ fail_merger/signoff-3,fail_merger,signoff,0.182,,0.033,0,1,710858,6871be7
 hash_slice/signoff-7,hash_slice,signoff,0.019,,0.048,0,0,613550,2c3177d
 fail_merger/13-spare-sites-and-taps,fail_merger,final,0.304,0.000,0.023,0,,710907,91b818f
 fail_merger/signoff-4,fail_merger,signoff,0.178,,0.014,0,,710907,91b818f
+make-signoff-1/hash_slice,hash_slice,signoff,0.019,,0.048,0,0,613550,14991c9
+make-signoff-1/fail_merger,fail_merger,signoff,0.178,,0.014,0,0,710907,14991c9
+fail_merger/release-1,fail_merger,signoff,0.178,,0.014,0,0,710907,14991c9
+hash_slice/release-1,hash_slice,signoff,0.019,,0.048,0,0,613550,2c3177d

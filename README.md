@@ -17,54 +17,59 @@ hardened slice around a central spine.
 
 ## Status
 
-Both levels are routed, repaired, filled and signed off. The slice's full
-`signoff` run gives SIGNOFF PASS under the specification's limits, in which
-the slice runs no density deck (runs/hash_slice/signoff-7.rst). The top's
-release run gives SIGNOFF PASS on run 13's layout, with the slice as a black
-box and density judged over the merged GDS (runs/fail_merger/release-1.rst);
-its full run without `drc` passed the same checks (runs/fail_merger/signoff-4.rst).
-The project's own checks pass on that layout: flat timing over both levels,
-the clock tree across the block, decap, spare groups in 120 of 120 windows of
-the top, current density, TopMetal2 spacing, scan shift through all 14 chains
-and the four-state runs. A clean `make signoff` from an empty `build/` on
-commit 91b818f reproduced the slice and the top's routed database bit for bit
-up to the fill; its sign-off of the top was still running at this commit. The
-one target that stays unmet is the slice's SRAM placement on one long edge,
-which the specification's floorplan section explains.
+Both levels are signed off. One `make signoff` from an empty `build/` on a
+fresh clone gave SIGNOFF PASS on `hash_slice` and on `fail_merger`, and every
+one of the project's own checks passed, in 3 hours 35 minutes at
+`SIGNOFF_JOBS=8` (runs/make-signoff-1.rst, commit 14991c9). It reproduced the
+incremental build's layouts exactly. The release runs of both levels pass
+too (runs/hash_slice/release-1.rst, runs/fail_merger/release-1.rst). The top
+takes the signed-off slice as a black box in DRC and LVS, and its density deck
+reads the merged GDS with the slices' fill, since the kit's density rules are
+global over a die. The one target that stays unmet is the slices' SRAMs on one
+long edge, which would take the slice to 34% utilization (see the
+specification, section Floorplan, and `signoff/pending`). Worst slacks are
+thin but positive: hold +0.014 ns at the top's fast corner, setup +0.019 ns on
+the slice's read-index path (runs/hash_slice/signoff-7.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| ingress rate, load rising to 40% | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, runs/fail_merger/signoff-4.rst, 91b818f |
-| one slice saturated | 500 per 1,000 cycles | 500 | bench `test=slice_rate`, runs/fail_merger/signoff-4.rst, 91b818f |
-| acceptance to bank write | 12 cycles at most | 9 | bench `test=latency`, runs/fail_merger/signoff-4.rst, 91b818f |
-| marker to window-end word at 40% load | 1,738 cycles at most | 1,675 | bench `test=workload`, runs/fail_merger/signoff-4.rst, 91b818f |
-| MBIST on the final netlist | March C- passes, an injected SRAM fault is flagged | passes at both levels | gatesim `final/test=mbist`, runs/fail_merger/signoff-4.rst, runs/hash_slice/signoff-7.rst |
-| mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/fail_merger/signoff-4.rst, 91b818f |
-| mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | runs/hash_slice/signoff-7.rst, 2c3177d |
-| coverage, lines and branches | 90% | slice 99.6%, 99.5%; top 98.9%, 98.5% | runs/hash_slice/signoff-7.rst, runs/fail_merger/signoff-4.rst |
+| ingress rate, load rising to 40% | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, runs/make-signoff-1.rst, 14991c9 |
+| one slice saturated | 500 per 1,000 cycles | 500 | bench `test=slice_rate`, runs/make-signoff-1.rst, 14991c9 |
+| acceptance to bank write | 12 cycles at most | 9 | bench `test=latency`, runs/make-signoff-1.rst, 14991c9 |
+| marker to window-end word at 40% load | 1,738 cycles at most | 1,675 | bench `test=workload`, runs/make-signoff-1.rst, 14991c9 |
+| MBIST on the final netlist | March C- passes, an injected SRAM fault is flagged | passes at both levels | gatesim `final/test=mbist`, runs/make-signoff-1.rst, 14991c9 |
+| mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/make-signoff-1.rst, 14991c9 |
+| mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | runs/make-signoff-1.rst, 14991c9 |
+| coverage, lines and branches | 90% | slice 99.6%, 99.5%; top 98.9%, 98.5% | runs/make-signoff-1.rst, 14991c9 |
 | slice cells (estimate) | 16,000 | 13,512 at `STASH_DEPTH` 16 | runs/hash_slice/01-synthesis.rst |
 | top cells (estimate) | 14,000 | 20,894 | runs/fail_merger/10-first-full-pass.rst |
-| slice setup and hold, routed, every mode and corner | 0 ns | +0.019 ns, +0.048 ns | runs/hash_slice/signoff-7.rst, 2c3177d |
-| slice insertion delay, skew | 2.7 ns, 0.6 ns | 2.032 ns, 0.437 ns | runs/hash_slice/signoff-7.rst, 2c3177d |
-| slice static IR drop at workload power | 0.6% | 0.095% (8.46 mW) | runs/hash_slice/signoff-7.rst, 2c3177d |
+| slice setup and hold, routed, every mode and corner | 0 ns | +0.019 ns, +0.048 ns | runs/make-signoff-1.rst, 14991c9 |
+| slice insertion delay, skew | 2.7 ns, 0.6 ns | 2.032 ns, 0.437 ns | runs/make-signoff-1.rst, 14991c9 |
+| slice static IR drop at workload power | 0.6% | 0.095% (8.46 mW) | runs/make-signoff-1.rst, 14991c9 |
 | slice utilization, outline | 52%, 1.5:1 | 52.0%, 1.492:1 | runs/hash_slice/12-outline-and-ports.rst |
-| slice die area | 1,214,000 um2 at most | 1,213,696 um2 | runs/hash_slice/signoff-7.rst, 2c3177d |
-| top die area | 7,460,000 um2 at most | 7,450,173 um2 | runs/fail_merger/signoff-4.rst, 91b818f |
-| decap share of free row area | at least 50% | 95.1% (slice), 93.7% (top) | runs/fail_merger/signoff-4.rst, 91b818f |
-| spare groups, one per 150 um square | every square | 42 of 42 (slice), 120 of 120 (top) | runs/fail_merger/signoff-4.rst, 91b818f |
-| top setup and hold, routed, every mode and corner | 0 ns | +0.178 ns, +0.014 ns | runs/fail_merger/signoff-4.rst, 91b818f |
-| flat setup and hold over both levels, every mode, both corners | 0 ns | +0.058 ns, +0.014 ns | runs/fail_merger/signoff-4.rst, 91b818f |
-| top insertion delay, from `clk` to the latest register | 5.1 ns | 3.844 ns | runs/fail_merger/signoff-4.rst, 91b818f |
-| clock skew over both levels | 0.8 ns | 0.579 ns | runs/fail_merger/signoff-4.rst, 91b818f |
-| top static IR drop at workload power | 1.0% | 0.279% (54.91 mW) | runs/fail_merger/signoff-4.rst, 91b818f |
-| static drop of both levels at 1.25 times the workload's power | 2% per rail | 0.43% (VDD), 0.36% (VSS) | runs/fail_merger/signoff-4.rst, runs/hash_slice/signoff-7.rst |
-| current density at 1.25 times the workload's power | 70% of the DC limit | 18.8% (top), 10.0% (slice) | runs/fail_merger/signoff-4.rst, 91b818f |
-| stand-alone SDC against the project's, every mode, slow and fast | same worst setup and hold | within 0.1 ps, 12 of 12 | `make sdc-readback`, runs/fail_merger/sdc-readback-1.rst, 14991c9 |
-| top global route | no overflow | 0 overflows | runs/fail_merger/13-spare-sites-and-taps.rst |
+| slice die area | 1,214,000 um2 at most | 1,213,696 um2 | runs/make-signoff-1.rst, 14991c9 |
+| top die area | 7,460,000 um2 at most | 7,450,173 um2 | runs/make-signoff-1.rst, 14991c9 |
+| decap share of free row area | at least 50% | 95.1% (slice), 93.7% (top) | runs/make-signoff-1.rst, 14991c9 |
+| spare groups, one per 150 um square | every square | 42 of 42 (slice), 120 of 120 (top) | runs/make-signoff-1.rst, 14991c9 |
+| top setup and hold, routed, every mode and corner | 0 ns | +0.178 ns, +0.014 ns | runs/make-signoff-1.rst, 14991c9 |
+| flat setup and hold over both levels, every mode, both corners | 0 ns | +0.058 ns, +0.014 ns | runs/make-signoff-1.rst, 14991c9 |
+| top insertion delay, from `clk` to the latest register | 5.1 ns | 3.844 ns | runs/make-signoff-1.rst, 14991c9 |
+| clock skew over both levels | 0.8 ns | 0.579 ns | runs/make-signoff-1.rst, 14991c9 |
+| top static IR drop at workload power | 1.0% | 0.279% (54.91 mW) | runs/make-signoff-1.rst, 14991c9 |
+| static drop of both levels at 1.25 times the workload's power | 2% per rail | 0.43% (VDD), 0.36% (VSS) | runs/make-signoff-1.rst, 14991c9 |
+| current density at 1.25 times the workload's power | 70% of the DC limit | 18.8% (top), 10.0% (slice) | runs/make-signoff-1.rst, 14991c9 |
+| stand-alone SDC against the project's, every mode, slow and fast | same worst setup and hold | within 0.1 ps, 12 of 12 | `make sdc-readback` after the clean build, runs/make-signoff-1.rst, runs/fail_merger/sdc-readback-1.rst, 14991c9 |
+| top global route | no overflow | 0 overflows | runs/fail_merger/13-spare-sites-and-taps.rst, 91b818f |
 | SRAMs on one long edge of the slice | one long edge | the two short edges (not met, see the specification, section Floorplan) | `signoff/pending` |
 
 The top's own logic is above its estimate because each slice queue holds 32
 records, which the window-end backlog needs (see the design review table).
+
+## Release
+
+Release 1.0 is the design, constraints and flow of commit 14991c9 (tag
+`v1.0`), which the clean `make signoff` and both release runs signed off. The
+commits after it add only run records, documents and the integration tables.
 
 ## RTL freeze
 
@@ -102,10 +107,11 @@ Other targets:
 
 `build/` holds every result and is never committed.
 
-The top's `drc` runs the kit's decks side by side, one of them at up to 15 GB:
-with `SIGNOFF_JOBS=10` a 47 GB machine ran out of memory and the command
-stopped that deck (runs/fail_merger/signoff-3.rst). A rerun at 8 jobs with
-16 GB of swap added finished; `SIGNOFF_JOBS` defaults to 6.
+The top's `drc` runs the kit's decks side by side. With the slice checked
+inside it, one deck needed up to 15 GB and 10 jobs ran out of memory on a
+47 GB machine (runs/fail_merger/signoff-3.rst). With the signed-off slice as a
+black box, `SIGNOFF_JOBS=8` left at least 31 GB free
+(runs/make-signoff-1.rst). `SIGNOFF_JOBS` defaults to 6.
 
 ## Hand-off
 
@@ -145,13 +151,11 @@ stopped that deck (runs/fail_merger/signoff-3.rst). A rerun at 8 jobs with
 ## Required tools
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS signs a
-  level off. Two items stand open as faults of the command (`tool:` rows in
-  `signoff/pending`). It holds the slice alone to the kit's global TopMetal2
-  density, although TopMetal2 is the top's layer; the top's own DRC run, which
-  covers TopMetal2 over the whole die, stands in for it. And at the top it
-  checks inside the kit's single-port SRAM where that sits in the slice's GDS,
-  whose cell the kit draws off the 5 nm grid, while the slice's own run takes
-  the same SRAM as a black box; that run stands in for it.
+  level off. No item stands open as a fault of the command. The slice runs
+  no density deck, since the kit's density rules are global over a die and
+  TopMetal2 is the top's; the top's density deck reads the merged GDS with
+  the slices' fill. Once the slice's own run passes on the same GDS, the top
+  takes the slice as a black box in `drc` and `lvs`.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
   Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`).
 - The IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
