@@ -95,3 +95,13 @@ TopMetal2 49.3%; lowest 800 um window 27.9% (Metal2).
 Hold at the fast corner is 12 ps lower than in run 12 (+0.023 against
 +0.035 ns in the final stage's own timing). Sign-off's figure is in
 signoff-4.
+
+Failing cases
+-------------
+
+``make -k check-faults TOP_SIGNOFF=build/signoff/fail_merger_13`` on this
+layout ended with rc 0: each of the 10 failing cases failed as it must (flat
+timing with a setup uncertainty above the period, flat timing with parasitics
+missing, the clock tree with a clock slew limit of 1 ps, outline, decap, the slice's
+spares all removed, one top group removed, current density, TopMetal2 spacing
+and the SDC read-back with one moved port delay).
