@@ -429,7 +429,7 @@ Hand-off views
      - ``sdc/MODE_CORNER.sdc``, and the project's SDC of each mode
      - ``sdc/MODE_CORNER.sdc``, and the project's SDC of each mode
      - timing of the block in the chip's own runs. The project's SDC reads a
-       helper of the sign-off command and serves as a reference only.
+       Tcl procedure of the sign-off command and serves as a reference only.
    * - test
      - ``scan_chains.txt``
      - ``scan_chains.txt``

@@ -27,7 +27,7 @@ foreach command {
     }
 }
 
-# commands that only compute or look up, and the helper's own
+# commands that only compute or look up, and the sign-off procedures
 set quiet_commands {
     set unset if foreach for while expr incr list lappend lindex llength lrange lsort concat join split string
     format regexp puts source file info dict array min max

@@ -138,7 +138,7 @@ black box, `SIGNOFF_JOBS=8` left at least 31 GB free
   slice's.
 - The stand-alone SDC files write every port delay as a number for their
   mode and corner. The project's own SDC counts them from the mean clock
-  arrival through a helper of the sign-off command, which an integrator does
+  arrival through a Tcl procedure of the sign-off command, which an integrator does
   not have. `make sdc-readback` times both on the final netlists and
   parasitics and compares worst setup, hold and every port's slack.
 - The top's supply pins, VDD and VSS, are six TopMetal2 taps each, three at the
