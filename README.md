@@ -67,8 +67,8 @@ records, which the window-end backlog needs (see the design review table).
 
 ## Release
 
-Release 1.0 is the design, constraints and flow of commit 14991c9 (tag
-`v1.0`), which the clean `make signoff` and both release runs signed off. The
+Release 1.0 is the design, constraints and flow of commit 14991c9, which the
+clean `make signoff` and both release runs signed off (local tag `v1.0`). The
 commits after it add only run records, documents and the integration tables.
 
 ## RTL freeze
