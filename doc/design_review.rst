@@ -198,3 +198,63 @@ in the strips.
 The review found the ``RECORDS`` counting, the scan ports and chain lengths,
 the slice outline and the routing use of the strips sound in the cases it
 worked.
+
+MBIST outcome in STATUS
+-----------------------
+
+The change that keeps the outcome of the last MBIST run in ``STATUS`` bits 3
+and 4 had a review of its own, on the same terms, with the released design as
+its starting point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - When ``mbist_en`` falls one cycle after done, ``mbist_done`` and
+       ``mbist_fail`` are high for only about 43 ns. The synchronised done is
+       caught, but at about four ``pclk`` phases in five the fail bit is
+       registered after ``mbist_fail`` has fallen, so a failing run reads as
+       passed. A core reset a few nanoseconds after done does the same.
+     - high
+     - The outcome is held in the ``clk`` domain until the next run or a core
+       reset. Bit 3 shows only after the synchronised valid has been high on
+       four ``pclk`` edges, by which time bit 4 has settled, and a shorter
+       valid reads as no outcome.
+     - ``race_fall_a``, ``race_fall_b``, ``race_reset_a``, ``race_reset_b``,
+       ``race_pulse_a``, ``race_pulse_b`` and ``mbist``
+   * - C2
+     - A test controller that ends the run as soon as it sees done clears
+       both bits about 100 ns later, so the outcome reads the same as no run
+       at all.
+     - high
+     - The outcome is kept when ``mbist_en`` falls and through the reset that
+       ends MBIST, and the next run replaces it.
+     - ``mbist``
+   * - C3
+     - With the new RTL in place, ``make`` synthesises the new logic, so the
+       starting database that it rebuilds for the change is not that of
+       release 1.0.
+     - high
+     - The 1.0 RTL is recovered from a committed patch of the change, and the
+       start is rebuilt from it and shown equal to release 1.0.
+     - the clean ``make signoff`` of release 1.1, whose record holds the
+       comparison of the start with release 1.0
+   * - C4
+     - The clock-leaf budget covered fanout but not slew. Four more flops on
+       one ``buf_4`` leaf add about 32 fF and 30 ps of slew at typical, while
+       the worst ``pclk`` clock pin is already at 134 ps against 150 ps, and a
+       metal-only fix cannot add a buffer. Splitting the flops over two leaves
+       puts a flop-to-flop path across up to 123 ps of fast-corner skew with
+       no hold buffer.
+     - medium
+     - Leaves are chosen by slew and load after the join, measured on the
+       extraction of the fix. A path between leaves whose hold fails goes
+       through a spare inverter pair, and reset pins take nets with room
+       under the fanout of 8.
+     - ``clocks``, ``electrical`` and ``slack`` in sign-off of the changed top

@@ -133,7 +133,8 @@ Ports
      - out
      - 1
      - ``clk``
-     - BIST found a fault, valid while ``mbist_done`` is high
+     - BIST found a fault, valid while ``mbist_done`` is high. ``STATUS``
+       keeps the outcome after both pins fall.
 
 Chains 0 to 7 run through the slices (slice ``s`` holds chains ``2s`` and
 ``2s+1``). Chains 8 to 12 hold the top's ``clk`` registers and chain 13 its
@@ -306,7 +307,10 @@ is in reset, in MBIST or initialising completes with ``apb_slverr`` high and
      - RO
      - ``pclk``
      - bit 0 clear pending, bit 1 core not ready (in reset, in MBIST or
-       initialising), bit 2 overflow (sticky since the last clear)
+       initialising), bit 2 overflow (sticky since the last clear), bit 3
+       ``MBIST_DONE`` (an MBIST run has completed since the last core reset),
+       bit 4 ``MBIST_FAIL`` (that run found a fault, 0 while bit 3 is 0).
+       Bits 5 to 31 read 0.
    * - 0x008
      - ``DROPS``
      - RO
@@ -457,6 +461,17 @@ counters are kept. ``apb_ready`` is low during the reset and for three
 ``pclk`` cycles after it. If the core was loading seeds, it loads them again
 after the reset, so it never keeps a mixture of old and reset seeds.
 
+The MBIST outcome in ``STATUS`` bits 3 and 4 is held in the ``clk`` domain,
+so ``rst_n`` clears it and ``presetn`` does not. ``rst_n`` clears both bits at
+the second rising edge of ``pclk`` after it is asserted, or the third when the
+assertion falls close to an edge. A read in the first ``pclk`` cycle after
+``rst_n`` rises again therefore returns 0 in both bits. ``presetn`` clears the
+bits only while it is low. Counting as edge 1 the first rising edge of
+``pclk`` at which ``presetn`` is high, the bits show the held outcome again
+from edge 7. A transfer that starts at once after ``presetn`` waits out the
+three cycles of ``apb_ready`` and returns 0 in both bits, and every transfer
+whose setup phase ends at edge 8 or later returns the outcome. When both resets are asserted together, both bits read 0 after them.
+
 MBIST
 -----
 
@@ -494,6 +509,43 @@ When ``mbist_en`` falls, the FIFOs, queues, stashes and counters are reset and
 the initialisation runs as after a core reset, with ``in_ready`` and
 ``out_valid`` low until it has finished. The map is empty and the window
 number starts again at 0. The banks' contents after MBIST are never used.
+
+The outcome of the last run stays readable in ``STATUS``: bit 3
+``MBIST_DONE`` and bit 4 ``MBIST_FAIL``. The controller takes it from
+``mbist_done`` and ``mbist_fail`` in the first ``clk`` cycle in which
+``mbist_done`` is high, and keeps it after ``mbist_en`` falls and through the
+reset that ends MBIST. ``mbist_done`` stays high for at least three cycles
+after ``mbist_en`` falls, so ``mbist_en`` may fall at any time after
+``mbist_done`` has been seen high, even in the same cycle. A run that
+``mbist_en`` ends before ``mbist_done`` rises leaves both bits 0. Edge 4 of
+the next run's entry clears the outcome, and a core reset clears it (see
+Resets).
+
+.. list-table:: MBIST outcome in ``STATUS``
+   :header-rows: 1
+
+   * - event
+     - bits 3 and 4
+   * - ``mbist_done`` rises at a ``clk`` edge
+     - the outcome is held at the next ``clk`` edge. Counting as ``pclk``
+       edge 1 the first rising edge of ``pclk`` after that ``clk`` edge,
+       the bits show the outcome from edge 5, or from edge 6 when the held
+       outcome changes close to edge 1. A read whose setup phase ends at
+       edge 5 or earlier returns 0 in both bits, including a read in the
+       cycle in which ``mbist_done`` rises.
+   * - ``mbist_en`` falls, MBIST exit
+     - unchanged
+   * - next run, edge 4 of the entry
+     - both 0 at the second ``pclk`` edge after the ``clk`` edge, or the
+       third
+   * - ``rst_n`` or ``presetn``
+     - see Resets
+
+A read returns either 0 in both bits or the run's whole outcome, never bit 3
+without the bit 4 of the same run. This holds also when ``rst_n`` or the next
+run clears the outcome within a few cycles of ``mbist_done``, since the
+``pclk`` side shows the outcome only after it has seen it stable on four
+consecutive ``pclk`` edges.
 
 Requests that meet
 ------------------

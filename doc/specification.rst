@@ -428,6 +428,10 @@ a synchroniser in the capturing domain.
    * - ``mbist_en``
      - port to ``clk``
      - Synchroniser followed by a register.
+   * - MBIST outcome
+     - ``clk`` to ``pclk``
+     - The held valid through a synchroniser, and the held fail captured
+       while the synchronised valid is young, see MBIST.
 
 Each reset must be held low for at least 100 ns. The other domain has to see
 the reset through its own synchroniser, two cycles of the slower clock
@@ -486,6 +490,39 @@ sequence is:
 the macro's datasheet requires. The banks' contents after MBIST are never
 used.
 
+The outcome of the last run is held for ``STATUS`` in a result pair beside
+the controller (``result_valid``, ``result_fail``). The pair loads 1 and
+``mbist_fail`` at every edge while ``mbist_done`` is high, first at the edge
+that ends its first cycle, and ``mbist_fail`` does not change meanwhile. It
+clears at the edge after ``quiesce`` rises, and is reset by the
+synchronised core reset alone, so the functional reset of MBIST exit leaves
+it. ``mbist_done`` stays high for at least three cycles after the synchronised
+``mbist_en`` falls, which is longer than the one cycle that the pair needs, so
+the test controller may lower ``mbist_en`` as soon as it sees ``mbist_done``.
+
+On ``pclk`` the held valid passes a ``sync_2ff``, and its output is delayed
+by three more flops (``mbist_valid_age``). The held fail is loaded into
+``mbist_fail_held`` at every ``pclk`` edge while the first of those flops is
+low, and kept from then on. ``STATUS`` bit 3 is the synchroniser's output
+AND the third delayed copy, and bit 4 is bit 3 AND ``mbist_fail_held``.
+
+The count of four samples follows from the pair's two changes, which fall at
+the same ``clk`` edge for valid and fail. Let edge 1 be the first ``pclk``
+edge at which the synchroniser's first flop takes the valid as 1. The pair
+then changed before edge 1, or within the flop's resolution window of it, so
+the fail was stable at edge 3, the last load of ``mbist_fail_held``. The
+fail's next change, by a core reset or the next run's ``quiesce``, clears the
+valid at the same edge. Bit 3 rises only once the first flop has also taken
+the valid as 1 at edge 4, one whole ``pclk`` period after the load, so the
+clearing edge came after edge 4 less the resolution window, and no clear can
+have reached ``mbist_fail_held`` at edge 3. With three samples the valid
+would be known only up to edge 3 itself, and a core reset within a few
+hundred picoseconds of that edge could reach the fail register in the edge's
+hold window, the case that would show done without its fail. The fail path
+and the synchroniser path are therefore not related by timing constraints,
+and the crossing rests on the sample count alone. A valid that lasts three
+samples or fewer never sets bit 3, and both bits read 0.
+
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -498,7 +535,8 @@ ends on the first stage of a synchroniser. Clock gates are the PDK's
 ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on
 ``scan_en``, which lets the gated registers shift. They gate register groups
 that share a write enable, such as seed rows, stash entries, queue entries and
-output stages.
+output stages. The eight flops that hold the MBIST outcome in release 1.1 are
+spare flops on no chain (see Release 1.1).
 
 Memories
 --------
@@ -716,6 +754,82 @@ groups. The slice's own port budgets are derived from the top's paths and
 set in the slice's constraints. Each timing exception carries its written
 reason.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the MBIST outcome to ``STATUS`` (change 1). It is made the
+way a late fix to a taped-out block is made: on release 1.0's routed and
+filled top, with the spare cells, on Metal2 to Metal5 and Via1 to Via4 only.
+``hash_slice`` does not change. The RTL in ``rtl/`` is release 1.1. Release
+1.0's RTL is recovered from the committed patch of the change
+(``eco/change1.patch``), applied in reverse to a copy, and the top's flow lays
+it out exactly as release 1.0 was laid out. That layout is the start of the
+change.
+
+The change stage (``flow/fail_merger/change1.tcl``) finds everything it uses
+by query and stops when the netlist has another shape than it expects:
+
+#. The nets that the new logic reads: the outputs of ``mbist_done``,
+   ``mbist_fail`` and ``quiesce`` at the MBIST controller, and the three nets
+   that release 1.0 uses to read ``STATUS`` bit 2 into the read data
+   register. These are the address decode and the read condition, which
+   meet the synchronised overflow in one AND-OR cell, and that cell's single
+   input, under which the register holds its value.
+#. The free spare groups, whose flops still have their clock pins on their
+   tie net and whose gates have no output net. The two groups nearest the
+   MBIST controller take the result pair, and the three nearest the read
+   data register take the synchroniser, the age flops, the held fail and
+   the read logic.
+#. The gates are joined as below. Each input that is used leaves its tie
+   net, and every other spare input stays tied.
+#. Each new flop's clock pin joins a leaf of its own domain's tree, reached
+   from the clock port through buffers only, so never behind a clock gate.
+   Among the four leaves nearest the flops that keep the fanout of 8 after
+   the join, the one with the lowest clock-pin slew at the typical corner is
+   taken. The synchroniser's two flops and the first age flop share a leaf.
+#. Each reset pin joins the nearest net of the synchronised reset's buffered
+   tree (``crst_n`` on ``clk``, ``prst_n`` on ``pclk``) with room under the
+   fanout of 8. The functional reset is never used, since MBIST exit asserts
+   it.
+#. The nets whose pins changed lose their wires, and the router routes them
+   again incrementally on Metal2 to Metal5, as release 1.0's signals are
+   routed. An antenna violation stops the stage, since a diode would be a
+   change of the base layers.
+
+.. list-table:: Logic of change 1 on spare cells
+   :header-rows: 1
+   :widths: 30 70
+
+   * - net
+     - function
+   * - ``result_valid`` next
+     - MUX2 (S ``mbist_done``: ``mbist_done``, else NOR2 of
+       ``result_valid``'s Q_N and ``quiesce``)
+   * - ``result_fail`` next
+     - MUX2 (S ``mbist_done``: ``mbist_fail``, else NOR2 of ``result_fail``'s
+       Q_N and ``quiesce``)
+   * - ``mbist_fail_held`` next
+     - MUX2 (S ``mbist_valid_age[0]``: itself, else ``result_fail``)
+   * - read select
+     - NOR2 (NAND2 of decode and read condition, hold condition)
+   * - bit 3
+     - NOR2 (INV of read select, NAND2 of synchroniser output and
+       ``mbist_valid_age[2]``)
+   * - bit 4
+     - NOR2 (INV of bit 3, Q_N of ``mbist_fail_held``)
+   * - read data bits 3 and 4 next
+     - MUX2 (S bit: 1, else release 1.0's next state), an OR
+
+The read data register loads ``STATUS`` in the cycle that the read select
+marks, so ORing a bit into its next state under the select is the new
+``STATUS`` read. Sign-off's ``equiv`` proves the changed netlist against
+release 1.1's RTL synthesised as release 1.0's was, register by register.
+
+The eight new flops are on no scan chain. Their D inputs cannot be observed
+and their outputs cannot be set by scan, so the stuck-at faults on the pins
+of the used spare cells are lost to scan test, apart from the read data
+register's own, which stays on its chain.
+
 Verification
 ------------
 
@@ -770,7 +884,28 @@ in which the interface defines them. Its runs are selected by ``+test=``.
        it, and the block resumes with an empty map and window number 0. The bench's behavioural models
        of the two SRAM macros take a stuck bit switched on by
        ``+sram_fault_ns``, and each of the 12 memories is tested once with it,
-       each time giving ``mbist_fail``.
+       each time giving ``mbist_fail``. ``STATUS`` is read during and after
+       each run for the exact outcome, after a passing and after a failing
+       run, then after a clear, ``presetn`` alone, ``rst_n`` alone and both
+       together at 100 ns, with a read in the first ``pclk`` cycle after each
+       and back-to-back reads that check the edge at which bits 3 and 4
+       change.
+   * - ``race_fall_a``, ``race_fall_b``
+     - ``mbist_en`` falls one cycle after ``mbist_done``. Each run aims
+       ``mbist_done`` at one of twenty 1 ns bins of the ``pclk`` period, with
+       a passing and a failing run in each bin and both read alignments
+       (``_a``, ``_b``), and reads ``STATUS`` in every ``pclk`` cycle. Every
+       read must be 0 in bits 3 and 4 or the run's whole outcome, at the
+       edges that the interface gives. ``+sram_fault_stride`` makes every
+       second run fail. These runs are extra benches, outside the release's
+       bench check and gate-level simulation.
+   * - ``race_reset_a``, ``race_reset_b``
+     - The same sweep with ``rst_n`` asserted 1 ns after the ``clk`` edge that
+       holds the outcome.
+   * - ``race_pulse_a``, ``race_pulse_b``
+     - The same sweep with ``rst_n`` asserted from 3 ns to 17 cycles after
+       ``mbist_done``, so that the held outcome lasts from less than one to
+       several ``pclk`` samples.
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic, during a counter read and a pending
        clear, an access in the first cycle after it, traffic resumed with the

@@ -48,6 +48,7 @@ class Op:
     WAIT_APB_START = 0x24
     MBIST_ENTER = 0x30
     MBIST_EXIT = 0x31
+    MBIST_RACE = 0x33
     MEASURE_START = 0x40
     MEASURE_STOP = 0x41
     WAIT_IN_LOW = 0x42
@@ -64,6 +65,17 @@ SEND_TIMED = 0x1000
 SEND_FIGURE = 0x2000
 SEND_CUT = 0x4000
 SEND_HELD = 0x8000
+
+# flags of an MBIST entry, in the argument field
+MBIST_EXPECT_FAIL = 0x0001
+MBIST_IN_TRAFFIC = 0x0002
+MBIST_PROMPT_EXIT = 0x0004
+MBIST_END_BY_RESET = 0x0008
+MBIST_ANY_PHASE = 0x0010
+
+# STATUS bits 4:3 after an MBIST run
+OUTCOME_PASS = 0x08
+OUTCOME_FAIL = 0x18
 
 # flags of an APB transfer, in data bits 39:32
 APB_WAIT_OK = 0x01
@@ -205,6 +217,8 @@ class FailMerger:
         self.shadow = Seeds()
         self.expected = []
         self.spread_peak = 0
+        self.outcome = 0
+        self.apb_restarted = False
         self.core_reset()
 
     # state changes
@@ -235,6 +249,14 @@ class FailMerger:
 
     def apb_reset(self):
         self.shadow = Seeds()
+        self.apb_restarted = True
+
+    def mbist_run(self, argument):
+        self.core_reset()
+        if argument & MBIST_END_BY_RESET:
+            self.outcome = 0
+        else:
+            self.outcome = OUTCOME_FAIL if argument & MBIST_EXPECT_FAIL else OUTCOME_PASS
 
     # highest stash level under seeds that spread addresses, over the whole run
     def stash_peak(self):
@@ -294,7 +316,7 @@ class FailMerger:
             return "ok"
         return "error"
 
-    def apb_read(self, offset, flags):
+    def apb_read(self, offset, flags, first_after_apb_reset=False):
         offset &= 0xFFC
         busy = bool(flags & APB_CORE_BUSY)
         pending = int(bool(flags & APB_PENDING))
@@ -302,6 +324,10 @@ class FailMerger:
             return (TAG_APB, MASK32, pending)
         if offset == STATUS:
             value = pending | (int(busy) << 1) | (int(self.overflow and not busy) << 2)
+
+            # the first transfer after presetn still sees the outcome cleared
+            if not first_after_apb_reset:
+                value |= self.outcome
             return (TAG_APB, MASK32, value)
         value = self.shadow.read(offset)
         if value is not None:
@@ -338,6 +364,10 @@ class FailMerger:
     def run(self, script):
         for opcode, argument, data in script:
             flags = data >> 32
+
+            # only a transfer queued at once meets the edges just after presetn
+            if opcode not in (Op.SEND, Op.WAIT_APB, Op.APB_READ, Op.APB_WRITE, Op.APB_POLL):
+                self.apb_restarted = False
             if opcode == Op.SEND:
                 if data & (1 << 36):
                     self.marker()
@@ -348,21 +378,29 @@ class FailMerger:
                     isolated = (argument & 0xFFF) >= ISOLATED_GAP
                     held = bool(argument & SEND_HELD)
                     self.fold(data & MASK32, (data >> 32) & 0xF, isolated=isolated, held=held)
-            elif opcode in (Op.CORE_RESET, Op.MBIST_ENTER):
+            elif opcode == Op.CORE_RESET:
                 self.core_reset()
+                self.outcome = 0
+            elif opcode in (Op.MBIST_ENTER, Op.MBIST_RACE):
+                self.mbist_run(argument)
             elif opcode == Op.APB_RESET:
                 self.apb_reset()
             elif opcode == Op.BOTH_RESET:
                 self.apb_reset()
                 self.core_reset()
+                self.outcome = 0
             elif opcode == Op.APB_WRITE:
+                self.apb_restarted = False
                 result = self.apb_write(argument & 0xFFF, data & MASK32)
                 tag = TAG_APB_ERROR if result == "error" else TAG_APB
                 self.expected.append((tag, 0))
                 if result == "clear" and not flags & (APB_CORE_BUSY | APB_MERGED):
                     self.clear(cut=bool(flags & APB_CUT))
+            elif opcode == Op.APB_POLL:
+                self.apb_restarted = False
             elif opcode == Op.APB_READ:
-                tag, mask, value = self.apb_read(argument & 0xFFF, flags)
+                tag, mask, value = self.apb_read(argument & 0xFFF, flags, self.apb_restarted)
+                self.apb_restarted = False
                 self.expected.append((tag, (mask << 32) | value))
         return self.expected
 

@@ -38,6 +38,8 @@ module fail_merger (
     logic             bist_ren;
     logic [8:0]       bist_addr;
     logic             bist_data;
+    logic             mbist_result_valid;
+    logic             mbist_result_fail;
     logic [7:0]       bist_fail;
 
     logic             core_ready;
@@ -427,7 +429,9 @@ module fail_merger (
         .count_records   (count_records),
         .count_windows   (count_windows),
         .count_occupancy (count_occupancy),
-        .count_latency   (count_latency)
+        .count_latency   (count_latency),
+        .mbist_result_valid (mbist_result_valid),
+        .mbist_result_fail  (mbist_result_fail)
     );
 
     mbist_ctrl u_mbist_ctrl (
@@ -443,8 +447,10 @@ module fail_merger (
         .bist_addr  (bist_addr),
         .bist_data  (bist_data),
         .bist_fail  (bist_fail),
-        .mbist_done (mbist_done),
-        .mbist_fail (mbist_fail)
+        .mbist_done   (mbist_done),
+        .mbist_fail   (mbist_fail),
+        .result_valid (mbist_result_valid),
+        .result_fail  (mbist_result_fail)
     );
 
 endmodule

@@ -12,7 +12,9 @@ module mbist_ctrl (
     output logic       bist_data,
     input  logic [7:0] bist_fail,
     output logic       mbist_done,
-    output logic       mbist_fail
+    output logic       mbist_fail,
+    output logic       result_valid,
+    output logic       result_fail
 );
 
     typedef enum logic [2:0] {
@@ -197,6 +199,22 @@ module mbist_ctrl (
                     state <= BIST_IDLE;
                 end
             endcase
+        end
+    end
+
+    // outcome of the last run
+    // kept after mbist_en falls and through the functional reset of MBIST exit, and
+    // cleared by the quiesce step of the next run and by the core reset
+    always_ff @(posedge clk or negedge crst_n) begin
+        if (!crst_n) begin
+            result_valid <= 1'b0;
+            result_fail <= 1'b0;
+        end else if (mbist_done) begin
+            result_valid <= 1'b1;
+            result_fail <= mbist_fail;
+        end else if (quiesce) begin
+            result_valid <= 1'b0;
+            result_fail <= 1'b0;
         end
     end
 

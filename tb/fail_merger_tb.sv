@@ -9,6 +9,7 @@ module fail_merger_tb;
     localparam int MBIST_MIN_CYCLES = 2560;
     localparam int APB_WAIT_LIMIT = 64;
     localparam int RESET_WAIT_PCLK = 8;
+    localparam int MIN_RESET_NS = 100;
     localparam int LATENCY_LIMIT = 12;
     localparam int WINDOW_FLOOR = 1040;
     localparam int WINDOW_MARGIN = 100;
@@ -34,9 +35,12 @@ module fail_merger_tb;
     localparam logic [7:0] OP_APB_POLL = 8'h22;
     localparam logic [7:0] OP_WAIT_APB = 8'h23;
     localparam logic [7:0] OP_WAIT_APB_START = 8'h24;
+    localparam logic [7:0] OP_STATUS_TRAIN = 8'h25;
     localparam logic [7:0] OP_MBIST_ENTER = 8'h30;
     localparam logic [7:0] OP_MBIST_EXIT = 8'h31;
     localparam logic [7:0] OP_FAULT_ARM = 8'h32;
+    localparam logic [7:0] OP_MBIST_RACE = 8'h33;
+    localparam logic [7:0] OP_RACE_COVERAGE = 8'h34;
     localparam logic [7:0] OP_MEASURE_START = 8'h40;
     localparam logic [7:0] OP_MEASURE_STOP = 8'h41;
     localparam logic [7:0] OP_WAIT_IN_LOW = 8'h42;
@@ -49,6 +53,9 @@ module fail_merger_tb;
     localparam logic [15:0] SEND_FIGURE = 16'h2000;
     localparam logic [15:0] MBIST_EXPECT_FAIL = 16'h0001;
     localparam logic [15:0] MBIST_IN_TRAFFIC = 16'h0002;
+    localparam logic [15:0] MBIST_PROMPT_EXIT = 16'h0004;
+    localparam logic [15:0] MBIST_END_BY_RESET = 16'h0008;
+    localparam logic [15:0] MBIST_ANY_PHASE = 16'h0010;
     localparam logic [7:0] APB_WAIT_OK = 8'h01;
     localparam logic [7:0] APB_LATENCY_FIGURE = 8'h10;
 
@@ -252,8 +259,16 @@ module fail_merger_tb;
     end
 
     // mbist status
+    localparam int DONE_HOLD_CYCLES = 3;
+    bit done_at_fall = 1'b0;
+
+    always @(negedge mbist_en) done_at_fall = mbist_done === 1'b1;
+
     always @(posedge clk) begin
         if (core_armed && rst_n && core_up_cycles > 4) begin
+            if (!mbist_en && done_at_fall && mbist_low_cycles < DONE_HOLD_CYCLES && !mbist_done) begin
+                fail("mbist_done fell within three cycles of mbist_en falling");
+            end
             if (!mbist_en && mbist_low_cycles > 8 && mbist_done) begin
                 fail("mbist_done high while mbist_en is low");
             end
@@ -695,6 +710,318 @@ module fail_merger_tb;
         end
     end
 
+    // MBIST outcome in STATUS against its set and clear events
+    localparam logic [11:0] STATUS_ADDRESS = 12'h004;
+    localparam longint PCLK_PS = 20000;
+    localparam longint NEVER_PS = 64'h3FFF_FFFF_FFFF_FFFF;
+    localparam int PHASE_BINS = 40;
+    localparam int RACE_TAIL_PCLK = 40;
+
+    longint pclk_origin_ps = -1;
+
+    initial begin
+        @(posedge pclk);
+        pclk_origin_ps = now_ps();
+    end
+
+    // $realtime goes through a variable, because Verilator takes it as $time
+    // inside a product
+    function automatic longint now_ps();
+        realtime now;
+        now = $realtime;
+        return longint'(now * 1000.0);
+    endfunction
+
+    // pclk rising edges in (from_ps, to_ps]
+    function automatic longint pclk_edges(input longint from_ps, input longint to_ps);
+        longint first;
+        longint last;
+        if (to_ps <= from_ps || to_ps < pclk_origin_ps) begin
+            return 0;
+        end
+        last = (to_ps - pclk_origin_ps) / PCLK_PS;
+        first = from_ps < pclk_origin_ps ? -1 : (from_ps - pclk_origin_ps) / PCLK_PS;
+        return last - first;
+    endfunction
+
+    // one bit for each readable outcome: none, passed, failed
+    function automatic logic [2:0] outcome_code(input logic [4:0] status);
+        case (status[4:3])
+            2'b00: return 3'b001;
+            2'b01: return 3'b010;
+            2'b11: return 3'b100;
+            default: return 3'b000;
+        endcase
+    endfunction
+
+    logic [4:0] race_previous = '0;
+    logic [4:0] race_outcome = '0;
+    longint race_entry_ps = NEVER_PS;
+    longint race_held_ps = NEVER_PS;
+    longint race_reset_ps = NEVER_PS;
+    longint race_span_ps = 0;
+    bit race_watching = 1'b0;
+    bit race_reading = 1'b0;
+    int race_parity = -1;
+    longint race_setup_edge = 0;
+    int race_outcome_reads = 0;
+    int race_reads = 0;
+    int race_runs = 0;
+    int race_hits [2][PHASE_BINS] = '{default: '{default: 0}};
+
+    task automatic check_race_read(input longint setup_end_ps, input logic [31:0] value);
+        longint entry_edges;
+        longint held_edges;
+        longint reset_edges;
+        logic [2:0] allowed;
+        entry_edges = pclk_edges(race_entry_ps, setup_end_ps);
+        held_edges = pclk_edges(race_held_ps, setup_end_ps);
+        reset_edges = pclk_edges(race_reset_ps, setup_end_ps);
+
+        // edge 4 of the entry clears the last outcome at the second or third pclk edge
+        allowed = entry_edges <= 2 ? outcome_code(race_previous) : 3'b001;
+        if (entry_edges == 3) begin
+            allowed |= outcome_code(race_previous);
+        end
+
+        // the read registers STATUS at the end of its setup phase, so it shows
+        // what the bits were after the edge before
+        if (held_edges == 6) begin
+            allowed |= outcome_code(race_outcome);
+        end else if (held_edges >= 7) begin
+            allowed = outcome_code(race_outcome);
+        end
+        if (reset_edges == 3) begin
+            allowed |= 3'b001;
+        end else if (reset_edges >= 4) begin
+            allowed = 3'b001;
+        end
+
+        race_reads++;
+        if (value[4:3] == race_outcome[4:3]) begin
+            race_outcome_reads++;
+        end
+        if ((value & 32'hFFFF_FFE5) != 0) begin
+            fail($sformatf("STATUS reads %h during MBIST", value));
+        end else if ((outcome_code(value[4:0]) & allowed) == 0) begin
+            fail($sformatf("STATUS reads %h at pclk edge %0d after the outcome was held, edge %0d after the entry clear, edge %0d after rst_n, allowed bits 4:3 %b of none, pass, fail",
+                           value, held_edges, entry_edges, reset_edges, allowed));
+        end
+    endtask
+
+    // Back-to-back STATUS reads, each setup phase right after the last access
+    // phase. One idle cycle moves the setup ends to the edges of race_parity.
+    task automatic watch_status();
+        longint setup_end_ps;
+        longint edge_index;
+        race_reading = 1'b1;
+        apb_addr = STATUS_ADDRESS;
+        apb_write = 1'b0;
+        apb_enable = 1'b0;
+        @(posedge pclk);
+        #1;
+        forever begin
+            edge_index = (now_ps() - pclk_origin_ps) / PCLK_PS;
+            if (race_parity >= 0 && (edge_index + 1) % 2 != race_parity) begin
+                apb_sel = 1'b0;
+                @(posedge pclk);
+                #1;
+            end
+            apb_sel = 1'b1;
+            @(posedge pclk);
+            setup_end_ps = now_ps();
+            race_setup_edge = (setup_end_ps - pclk_origin_ps) / PCLK_PS;
+            #1;
+            apb_enable = 1'b1;
+            @(posedge pclk);
+            if (!apb_ready || apb_slverr) begin
+                fail($sformatf("STATUS read with ready %b, slverr %b", apb_ready, apb_slverr));
+            end
+            check_race_read(setup_end_ps, apb_rdata);
+            #1;
+            apb_enable = 1'b0;
+            if (!race_watching) begin
+                break;
+            end
+        end
+        apb_sel = 1'b0;
+        race_reading = 1'b0;
+    endtask
+
+    task automatic wait_core_ready();
+        longint deadline;
+        deadline = cycle + 4 * INIT_CYCLES;
+        do begin
+            @(posedge clk);
+            if (cycle > deadline) begin
+                fail("in_ready did not rise after initialisation");
+            end
+        end while (!in_ready);
+        #1;
+    endtask
+
+    // One MBIST run ended by mbist_en or by rst_n at a set time after
+    // mbist_done, with STATUS read back to back from before the entry to after
+    // the initialisation. The script gives the outcome shown before the run.
+    task automatic mbist_race(input logic [15:0] argument, input logic [39:0] data);
+        int bin;
+        int target;
+        int tries;
+        longint start_ps;
+        longint done_ps;
+        longint done_edge;
+        real end_ns;
+        bit by_reset;
+        by_reset = (argument & MBIST_END_BY_RESET) != 0;
+        target = int'(data[39:32]);
+        end_ns = real'(data[23:0]) / 1000.0;
+        while (apb_busy) begin
+            after_pclk(1);
+        end
+        race_previous = data[28:24];
+        race_outcome = (argument & MBIST_EXPECT_FAIL) != 0 ? 5'h18 : 5'h08;
+        race_outcome_reads = 0;
+        race_entry_ps = NEVER_PS;
+        race_held_ps = NEVER_PS;
+        race_reset_ps = NEVER_PS;
+        race_parity = -1;
+        race_watching = 1'b1;
+        fork
+            watch_status();
+        join_none
+        after_pclk(6);
+
+        // Bins 0 to 19 are 1 ns steps of the pclk phase at mbist_done, and
+        // bins 20 to 39 the same with the reads one pclk cycle later. Since
+        // 23 clk periods are 10 pclk periods and 8 ps, the next 23 clk edges
+        // give every phase bin.
+        tries = 0;
+        forever begin
+            @(posedge clk);
+            start_ps = now_ps();
+            if (race_span_ps == 0 || (argument & MBIST_ANY_PHASE) != 0) begin
+                break;
+            end
+            if ((start_ps + race_span_ps - pclk_origin_ps) % PCLK_PS / 1000 == target % 20) begin
+                done_edge = (start_ps + race_span_ps - pclk_origin_ps) / PCLK_PS + 1;
+                race_parity = int'((done_edge + target / 20) % 2);
+                break;
+            end
+            tries++;
+            if (tries > 100) begin
+                fail($sformatf("no clk edge gives pclk phase bin %0d", target));
+            end
+        end
+        #1;
+        mbist_fault = (argument & MBIST_EXPECT_FAIL) != 0;
+        mbist_en = 1'b1;
+        repeat (4) @(posedge clk);
+        race_entry_ps = now_ps();
+
+        @(posedge mbist_done);
+        done_ps = now_ps();
+        if (race_span_ps == 0) begin
+            race_span_ps = done_ps - start_ps;
+        end
+        if (done_ps - start_ps != race_span_ps) begin
+            $display("MBIST took %0d ps instead of %0d, so the run may miss pclk phase bin %0d",
+                     done_ps - start_ps, race_span_ps, target);
+        end
+        done_edge = (done_ps - pclk_origin_ps) / PCLK_PS + 1;
+        bin = int'((done_ps - pclk_origin_ps) % PCLK_PS / 1000);
+        mbist_done_seen = 1'b1;
+        fork
+            begin
+                @(posedge clk);
+                race_held_ps = now_ps();
+            end
+            begin
+                #(end_ns);
+                if (by_reset) begin
+                    rst_n = 1'b0;
+                    race_reset_ps = now_ps();
+                    #(MIN_RESET_NS / 2);
+                    mbist_done_seen = 1'b0;
+                    mbist_en = 1'b0;
+                    #(MIN_RESET_NS / 2);
+                    rst_n = 1'b1;
+                end else begin
+                    mbist_done_seen = 1'b0;
+                    mbist_en = 1'b0;
+                end
+            end
+        join
+        wait_core_ready();
+        after_pclk(RACE_TAIL_PCLK);
+        race_watching = 1'b0;
+        wait (!race_reading);
+        bin += 20 * int'((race_setup_edge - done_edge) % 2);
+        race_hits[mbist_fault][bin]++;
+        mbist_fault = 1'b0;
+        if (!by_reset && race_outcome_reads == 0) begin
+            fail("MBIST outcome never read after mbist_en fell");
+        end
+        race_runs++;
+    endtask
+
+    task automatic race_coverage(input logic [15:0] argument, input logic [39:0] data);
+        int first;
+        int last;
+        int missed;
+        first = int'(data[7:0]);
+        last = int'(data[15:8]);
+        missed = 0;
+        for (int fault = 0; fault < 2; fault++) begin
+            if (argument[fault]) begin
+                for (int bin = first; bin <= last; bin++) begin
+                    if (race_hits[fault][bin] == 0) begin
+                        $display("no %s run with mbist_done in pclk phase bin %0d", fault ? "failing" : "passing",
+                                 bin);
+                        missed++;
+                    end
+                end
+            end
+        end
+        $display("%0d MBIST runs and %0d STATUS reads over pclk phase bins %0d to %0d", race_runs, race_reads,
+                 first, last);
+        if (missed > 0) begin
+            fail($sformatf("%0d pclk phase bins not covered", missed));
+        end
+    endtask
+
+    // back-to-back STATUS reads from the first pclk cycle after a reset
+    task automatic status_train(input int count, input logic [4:0] first_value, input logic [4:0] later_value);
+        int waits;
+        do begin
+            @(posedge pclk);
+            #1;
+        end while (!presetn);
+        apb_sel = 1'b1;
+        apb_enable = 1'b0;
+        apb_addr = STATUS_ADDRESS;
+        apb_write = 1'b0;
+        for (int i = 0; i < count; i++) begin
+            @(posedge pclk);
+            #1;
+            apb_enable = 1'b1;
+            waits = 0;
+            do begin
+                @(posedge pclk);
+                waits++;
+                if (waits > APB_WAIT_LIMIT) begin
+                    fail("STATUS read never completed");
+                end
+            end while (!apb_ready);
+            if (apb_slverr || apb_rdata !== {27'd0, i == 0 ? first_value : later_value}) begin
+                fail($sformatf("STATUS read %0d of a train reads %h, expected %h", i, apb_rdata,
+                               i == 0 ? first_value : later_value));
+            end
+            #1;
+            apb_enable = 1'b0;
+        end
+        apb_sel = 1'b0;
+    endtask
+
     // script interpreter
     task automatic after_clk(input int count);
         repeat (count) @(posedge clk);
@@ -757,16 +1084,7 @@ module fail_merger_tb;
                     out_mode = amount;
                     out_percent = skip;
                 end
-                OP_WAIT_READY: begin
-                    deadline = cycle + 4 * INIT_CYCLES;
-                    do begin
-                        @(posedge clk);
-                        if (cycle > deadline) begin
-                            fail("in_ready did not rise after initialisation");
-                        end
-                    end while (!in_ready);
-                    #1;
-                end
+                OP_WAIT_READY: wait_core_ready();
                 OP_CORE_RESET, OP_APB_RESET, OP_BOTH_RESET: begin
                     #0.37;
                     if (opcode != OP_APB_RESET) begin
@@ -816,7 +1134,9 @@ module fail_merger_tb;
                         fail($sformatf("mbist_done after %0d cycles, too soon for March C-", cycle - started));
                     end
                     mbist_done_seen = 1'b1;
-                    after_clk(20);
+                    if ((argument & MBIST_PROMPT_EXIT) == 0) begin
+                        after_clk(20);
+                    end
                 end
                 OP_MBIST_EXIT: begin
                     mbist_done_seen = 1'b0;
@@ -836,6 +1156,14 @@ module fail_merger_tb;
                     end
                     #(fault_ns - $time);
                     after_clk(1);
+                end
+                OP_MBIST_RACE: mbist_race(argument, data);
+                OP_RACE_COVERAGE: race_coverage(argument, data);
+                OP_STATUS_TRAIN: begin
+                    while (apb_busy) begin
+                        after_pclk(1);
+                    end
+                    status_train(amount, data[4:0], data[12:8]);
                 end
                 OP_DRAIN_BURST: begin
                     out_mode = 0;

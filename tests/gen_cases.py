@@ -16,6 +16,9 @@ MIN_RESET_NS = 100
 TABLE_SLOTS = 4 * 2 * fm.BANK_DEPTH
 ZERO_SEEDS = fm.Seeds([0, 0], [0] * 9, [0] * 9)
 
+# STATUS bit 1 follows in_ready through a pclk synchroniser
+READY_SEEN_PCLK = 4
+
 # output modes of out_ready
 OUT_HIGH = 0
 OUT_RANDOM = 1
@@ -25,8 +28,8 @@ OUT_STALLS = 3
 # operations beyond the model's
 DRAIN_BURST = 0x45
 FAULT_ARM = 0x32
-MBIST_EXPECT_FAIL = 0x0001
-MBIST_IN_TRAFFIC = 0x0002
+RACE_COVERAGE = 0x34
+STATUS_TRAIN = 0x25
 
 # measurement numbers, as printed by the bench
 INGRESS_RATE = 0
@@ -78,6 +81,11 @@ class Case:
 
     def wait_ready(self):
         self.op(Op.WAIT_READY)
+
+    # an MBIST run that the bench ends after done, with the outcome shown before it
+    def mbist_race(self, flags, bin_number, delay_ps):
+        previous = predict(self).outcome
+        self.op(Op.MBIST_RACE, flags, (bin_number << 32) | (previous << 24) | delay_ps)
 
     # apb
     def write(self, offset, value, flags=0):
@@ -730,6 +738,7 @@ def mbist():
     case.wait_apb()
     case.wait_ready()
     case.out_mode(OUT_HIGH)
+    case.wait_pclk(READY_SEEN_PCLK)
     case.read_counters()
 
     # the map is empty and traffic resumes
@@ -740,14 +749,51 @@ def mbist():
     case.wait_windows(4)
     case.read_counters()
 
-    # each of the 12 SRAMs in turn reads a stuck bit in one session, then a clean one
+    # Each of the 12 SRAMs in turn reads a stuck bit in one session. Every
+    # second run ends with mbist_en falling in the cycle in which done is seen.
     case.op(FAULT_ARM)
-    for _ in range(12):
-        case.op(Op.MBIST_ENTER, MBIST_EXPECT_FAIL)
+    for index in range(9):
+        case.op(Op.MBIST_ENTER, fm.MBIST_EXPECT_FAIL | (fm.MBIST_PROMPT_EXIT if index % 2 else 0))
         case.op(Op.MBIST_EXIT)
         case.wait_ready()
-    case.op(Op.MBIST_ENTER)
+        case.wait_pclk(READY_SEEN_PCLK)
+        case.read(fm.STATUS)
+        case.wait_apb()
+
+    # the last three with STATUS read back to back, at both read alignments
+    case.mbist_race(fm.MBIST_EXPECT_FAIL | fm.MBIST_ANY_PHASE, 0, MBIST_FALL_PS)
+    for bin_number in (7, 27):
+        case.mbist_race(fm.MBIST_EXPECT_FAIL, bin_number, MBIST_FALL_PS)
+
+    # the outcome survives a clear and presetn, and rst_n clears it
+    case.clear()
+    case.wait_pclk(READY_SEEN_PCLK)
+    case.read(fm.STATUS)
+    case.wait_apb()
+    case.apb_reset(MIN_RESET_NS)
+    case.read(fm.STATUS)
+    case.read(fm.STATUS)
+    case.wait_apb()
+    case.apb_reset(MIN_RESET_NS)
+    case.op(STATUS_TRAIN, 4, predict(case).outcome << 8)
+    case.core_reset(MIN_RESET_NS)
+    case.read(fm.STATUS, fm.APB_CORE_BUSY)
+    case.wait_apb()
+    case.wait_ready()
+    case.wait_pclk(READY_SEEN_PCLK)
+    case.read(fm.STATUS)
+    case.wait_apb()
+
+    # a clean run after the failing ones, then both resets together
+    case.op(Op.MBIST_ENTER, fm.MBIST_PROMPT_EXIT)
     case.op(Op.MBIST_EXIT)
+    case.wait_ready()
+    case.wait_pclk(READY_SEEN_PCLK)
+    case.read(fm.STATUS)
+    case.wait_apb()
+    case.both_reset(MIN_RESET_NS)
+    case.read(fm.STATUS, fm.APB_CORE_BUSY)
+    case.wait_apb()
     case.wait_ready()
     case.records((address, case.step()) for address in case.fresh(80))
     case.marker(flags=fm.SEND_TIMED)
@@ -761,10 +807,11 @@ def mbist():
     case.wait_clk(1500)
     case.records(((address, case.step()) for address in case.fresh(300)), gap=1)
     case.wait_clk(100)
-    case.op(Op.MBIST_ENTER, MBIST_IN_TRAFFIC, 1)
+    case.op(Op.MBIST_ENTER, fm.MBIST_IN_TRAFFIC, 1)
     case.op(Op.MBIST_EXIT)
     case.wait_ready()
     case.out_mode(OUT_HIGH)
+    case.wait_pclk(READY_SEEN_PCLK)
     case.read_counters()
     case.records((address, case.step()) for address in case.fresh(60))
     case.marker(flags=fm.SEND_TIMED)
@@ -1018,10 +1065,49 @@ def backlog():
     check_margin(case, case.write_files())
 
 
+# MBIST outcome races, run with +sram_fault_ns=0 +sram_fault_stride=2 so that
+# the even sessions fail. A run aims mbist_done at a 1 ns bin of two pclk
+# periods, which sets both the phase of pclk and the alignment of the
+# back-to-back STATUS reads. The first run measures the run's length.
+PHASE_BINS = 40
+
+# the bench's clk toggles every 4.348 ns at the 1 ps resolution
+CLK_PS = 8696
+MBIST_FALL_PS = CLK_PS + 1000
+
+# rst_n from before the outcome is held to after the pclk side shows it
+RESET_PULSE_PS = [3000] + [cycles * CLK_PS + 1000 for cycles in (2, 3, 4, 5, 6, 7, 8, 10, 12, 14, 17)]
+
+
+def race(name, seed, flags, bins, delays):
+    case = Case(name, seed)
+    case.start()
+    case.mbist_race(flags | fm.MBIST_EXPECT_FAIL | fm.MBIST_ANY_PHASE, 0, delays[0])
+    session = 1
+    for bin_number in bins:
+        for _ in range(2):
+            argument = flags | (fm.MBIST_EXPECT_FAIL if session % 2 == 0 else 0)
+            case.mbist_race(argument, bin_number, delays[session % len(delays)])
+            session += 1
+    case.op(RACE_COVERAGE, 3, (bins[-1] << 8) | bins[0])
+    case.read(fm.STATUS)
+    case.wait_apb()
+    case.write_files()
+
+
+def races():
+    half = PHASE_BINS // 2
+    for part, bins in (("a", range(half)), ("b", range(half, PHASE_BINS))):
+        bins = list(bins)
+        race("race_fall_" + part, 20, 0, bins, [MBIST_FALL_PS])
+        race("race_reset_" + part, 21, fm.MBIST_END_BY_RESET, bins, [MBIST_FALL_PS])
+        race("race_pulse_" + part, 22, fm.MBIST_END_BY_RESET, bins, RESET_PULSE_PS)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for generate in (workload, slice_rate, latency, windows, overflow, apb, mbist,
-                     reset_core, reset_apb, reset_min, blocks, backlog):
+                     reset_core, reset_apb, reset_min, blocks, backlog, races):
         generate()
 
 

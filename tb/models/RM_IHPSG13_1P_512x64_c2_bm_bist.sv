@@ -45,7 +45,8 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     int          turn;
     int          session = -1;
     int unsigned fault_address;
-    wire         fault_on = fault_armed && A_BIST_EN && session == turn;
+    int unsigned fault_stride = 0;
+    wire         fault_on = fault_armed && A_BIST_EN && faulty(session);
     wire [8:0]   fault_word = 9'(fault_address);
     wire [5:0]   fault_bit = 6'(turn % WIDTH);
 
@@ -55,7 +56,18 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         if (!$value$plusargs("sram_fault_address=%h", fault_address)) begin
             fault_address = 32'h0A7;
         end
+        void'($value$plusargs("sram_fault_stride=%d", fault_stride));
     end
+
+    // with +sram_fault_stride=S, every S-th session faults, and the instances
+    // take their turns over and over
+    function automatic bit faulty(input int number);
+        if (fault_stride == 0) begin
+            return number == turn;
+        end
+        return number >= 0 && number % fault_stride == 0
+            && (number / fault_stride) % sram_fault_pkg::instances == turn;
+    endfunction
 
     always @(posedge A_BIST_EN) begin
         if (fault_armed && $time >= fault_ns) begin

@@ -69,8 +69,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     int          turn;
     int          session = -1;
     int unsigned fault_address;
+    int unsigned fault_stride = 0;
     wire         bist_en = A_BIST_EN | B_BIST_EN;
-    wire         fault_on = fault_armed && bist_en && session == turn;
+    wire         fault_on = fault_armed && bist_en && faulty(session);
     wire [8:0]   fault_word = 9'(fault_address);
     wire [4:0]   fault_bit = 5'(turn % WIDTH);
 
@@ -80,7 +81,16 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         if (!$value$plusargs("sram_fault_address=%h", fault_address)) begin
             fault_address = 32'h0A7;
         end
+        void'($value$plusargs("sram_fault_stride=%d", fault_stride));
     end
+
+    function automatic bit faulty(input int number);
+        if (fault_stride == 0) begin
+            return number == turn;
+        end
+        return number >= 0 && number % fault_stride == 0
+            && (number / fault_stride) % sram_fault_pkg::instances == turn;
+    endfunction
 
     always @(posedge bist_en) begin
         if (fault_armed && $time >= fault_ns) begin
