@@ -23,10 +23,10 @@ ci-function:
 
 # constraints of every level before routing: the placed slice, and the top synthesised against the placed slice's views
 ci-early: hash_slice-place $(SLICE_PLACED_VIEW_FILES)
-	$(MAKE) --no-print-directory TOP_SLICE_DIR=$(SLICE)/views_placed fail_merger-synth
+	$(MAKE) --no-print-directory TOP_SLICE_DIR=$(SLICE)/views_placed change1-synth
 	signoff run signoff/hash_slice.toml --early $(SLICE)/4_place.odb -j $(THREADS) --out build/signoff/early_hash_slice
-	signoff run signoff/fail_merger.toml --early build/fail_merger/1_synth.v -D slice_views=$(SLICE)/views_placed \
-	    -j $(THREADS) --out build/signoff/early_fail_merger
+	signoff run signoff/fail_merger.toml --early build/fail_merger_1.1/1_synth.v -D slice_views=$(SLICE)/views_placed \
+	    -D slice_lef=$(SLICE)/views_placed/hash_slice.lef -j $(THREADS) --out build/signoff/early_fail_merger
 
 # the slice through placement with the flow's checks, the floorplan check and its failing case
 ci-flow: hash_slice-place hash_slice-modes hash_slice-check hash_slice-check-bad
@@ -265,11 +265,13 @@ $(SLICE)/reports/check_floorplan.rpt: $(SLICE)/check.stamp
 
 # top level
 
+include flow/hash_slice/antenna.mk
 include flow/fail_merger/rules.mk
 
 # the project's own checks
 
 include scripts/checks.mk
+include scripts/liberty.mk
 include scripts/dft.mk
 include scripts/sdc.mk
 
@@ -282,12 +284,12 @@ SIGNOFF_FLAGS ?=
 
 # every level from its sources to a filled GDS, the signoff command on each, then the project's own checks
 signoff: signoff-hash_slice signoff-fail_merger
-	$(MAKE) --no-print-directory -k check-hash_slice check-fail_merger dft
+	$(MAKE) --no-print-directory -k check-hash_slice check-fail_merger dft liberty-readback
 
 signoff-hash_slice: hash_slice-gds
 	signoff run signoff/hash_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/hash_slice
 
-signoff-fail_merger: fail_merger-gds signoff-hash_slice
+signoff-fail_merger: change1-start change1-final change1-synth change1-masks hash_slice-antenna signoff-hash_slice
 	signoff run signoff/fail_merger.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/fail_merger
 
 # hand-off views for chip integration: GDS, LEF, Liberty, netlists (in CDL too), parasitics, constraints,
@@ -296,17 +298,19 @@ HANDOFF := build/handoff
 
 .PHONY: handoff
 
-handoff: hash_slice-gds fail_merger-gds fail_merger-views sdc-standalone
+handoff: hash_slice-gds hash_slice-antenna change1-final change1-views change1-masks sdc-standalone
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/hash_slice $(HANDOFF)/fail_merger
 	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final_slow.spef $(SLICE)/6_final_fast.spef \
-	    $(SLICE)/views/hash_slice.lef $(SLICE)/views/hash_slice_slow.lib $(SLICE)/views/hash_slice_fast.lib \
+	    $(SLICE)/views/hash_slice_slow.lib $(SLICE)/views/hash_slice_fast.lib \
 	    $(SLICE)/views/hash_slice_typ.lib $(SLICE)/6_final.cdl $(SLICE)/spare_cells.csv $(SLICE)/scan_chains.txt \
 	    $(HANDOFF)/hash_slice/
 	cp constraints/hash_slice/*.sdc $(HANDOFF)/hash_slice/
-	cp build/fail_merger/6_final.gds build/fail_merger/6_final.v build/fail_merger/6_final.spef \
-	    build/fail_merger/6_final_slow.spef build/fail_merger/6_final_fast.spef \
-	    $(TOP_VIEW_FILES) build/fail_merger/spare_cells.csv build/fail_merger/scan_chains.txt $(HANDOFF)/fail_merger/
+	cp $(SLICE)/views/hash_slice_antenna.lef $(HANDOFF)/hash_slice/hash_slice.lef
+	cp $(CHANGE_BUILD)/6_final.gds $(CHANGE_BUILD)/6_final.v $(CHANGE_BUILD)/6_final.spef \
+	    $(CHANGE_BUILD)/6_final_slow.spef $(CHANGE_BUILD)/6_final_fast.spef \
+	    $(CHANGE_VIEW_FILES) $(CHANGE_BUILD)/spare_cells.csv $(TOP_BUILD)/scan_chains.txt \
+	    runs/fail_merger/change1_masks.txt $(HANDOFF)/fail_merger/
 	cp constraints/fail_merger/*.sdc $(HANDOFF)/fail_merger/
 	for level in hash_slice fail_merger; do \
 	    mkdir -p $(HANDOFF)/$$level/sdc && cp $(HANDOFF_SDC)/$$level/*.sdc $(HANDOFF)/$$level/sdc/ || exit 1; \

@@ -202,7 +202,11 @@ synchroniser, so each step below may come one edge later.
        ``mbist_fail`` valid
 
 ``mbist_fail`` high with ``mbist_done`` means that at least one read of at
-least one SRAM differed from its expected value. The ports give no indication
+least one SRAM differed from its expected value. From release 1.1 the outcome
+of the last run also stays readable in ``STATUS`` (bits 3 and 4) after
+``mbist_en`` falls, so software can read it after a test controller has ended
+the run. The bits show it about 110 ns after ``mbist_done`` rises and keep
+it until the next run or a core reset. The ports give no indication
 of which memory failed. Both outputs belong to the ``clk`` domain and hold
 until ``mbist_en`` falls. When it falls, ``mbist_done``, ``mbist_fail`` and the
 BIST enable fall, and the block runs its initialisation as after a core reset,
@@ -386,6 +390,41 @@ the one ``hash_slice`` cell and so all four copies. The fill of each level is
 drawn on its final layout, so the fill of the changed layers is drawn again
 before the level's DRC and LVS are rerun.
 
+Release 1.1
+-----------
+
+Release 1.1 (change 1) adds ``STATUS`` bits 3 and 4, the MBIST outcome, and
+changes nothing else at the ports or in the register map. It is a metal-only
+fix of release 1.0's top. ``hash_slice`` and its views are unchanged.
+
+For the chip, release 1.1 replaces the top's GDS, Verilog and CDL netlists,
+parasitics and timing models. The LEF abstract, the pins, the outline, the
+placement and every base layer are those of release 1.0, and sign-off's
+``frozen`` check holds them to it. Only the masks that the mask list
+(``change1_masks.txt`` in the hand-off) names differ from release 1.0. A chip
+that has taped out release 1.0 can take release 1.1 as a new set of those
+masks.
+
+The new logic uses 22 cells of five spare groups: the two groups nearest the
+MBIST controller and the three nearest the APB read data register. The top's
+spare-cell map of release 1.1 has a ``used_by`` column, which names the
+register or logic that each used cell now holds. The eight new flops are on
+no scan chain. Every other spare group stays whole and tied off.
+
+The slice's LEF view in the hand-off now carries antenna figures for every
+signal pin (gate area behind each input, diffusion area behind each output,
+and the partial metal and cut areas of the slice's own wiring), written from
+the routed slice. The chip's antenna check of the wires into the slices
+needs them. Release 1.0's top was checked against them, and none of the
+nets into the slices was over the limit.
+
+Release 1.0's timing models of the top were written without the wires'
+parasitics, and their clock-tree paths were those of the wrong sinks, so
+their ``max_clock_tree_path`` lay below ``min_clock_tree_path``. Release
+1.1's models are timed on the routed parasitics of each corner, and a
+read-back compares their clock-tree paths with the clock latencies of the
+routed database.
+
 Hand-off views
 --------------
 
@@ -458,11 +497,11 @@ port and set no mode, which the top's constraints set. Drivers, loads,
 derates and clock uncertainty are left out of every model, for the level
 that reads it to apply.
 
-The top's models give ``min_clock_tree_path`` and ``max_clock_tree_path``
-values on ``clk`` (2.348 and 1.163 ns at the slow corner) that are in the
-wrong order and match none of the measured arrivals. They are not meant for
-balancing the chip's tree. The clock arrival tables above give the block's
-insertion delay.
+Each model's ``min_clock_tree_path`` and ``max_clock_tree_path`` on a clock
+pin are the earliest and latest clock latencies from that pin to a register
+or macro clock pin of the routed database at the model's corner, a slice's
+own tree included. ``make liberty-readback`` times each model's database
+and compares them within 5 ps.
 
 The parasitics of each level come from one nominal extraction, scaled by
 1.12 for the slow corner and 0.88 for the fast one, as sign-off times them.

@@ -766,8 +766,14 @@ filled top, with the spare cells, on Metal2 to Metal5 and Via1 to Via4 only.
 it out exactly as release 1.0 was laid out. That layout is the start of the
 change.
 
-The change stage (``flow/fail_merger/change1.tcl``) finds everything it uses
-by query and stops when the netlist has another shape than it expects:
+The change starts from a copy of that database whose slice master carries
+the gate and diffusion areas of the slice's antenna view
+(``flow/fail_merger/slice_antenna.py``). Release 1.0 was laid out with the
+plain abstract, so its own antenna check did not see the nets into the
+slices. With the figures in place, the change's check and sign-off's see
+them. The change stage (``flow/fail_merger/change1.tcl``) then finds
+everything it uses by query and stops when the netlist has another shape
+than it expects:
 
 #. The nets that the new logic reads: the outputs of ``mbist_done``,
    ``mbist_fail`` and ``quiesce`` at the MBIST controller, and the three nets

@@ -6,8 +6,9 @@ PYTHON_EXE ?= python3
 
 # inputs: final databases and GDS from the flows, netlists, parasitics and ir results from signoff's runs
 SLICE_FINAL ?= build/hash_slice/6_final.odb
-TOP_FINAL ?= build/fail_merger/6_final.odb
-TOP_GDS ?= build/fail_merger/6_final.gds
+TOP_FINAL ?= build/fail_merger_1.1/6_final.odb
+TOP_GDS ?= build/fail_merger_1.1/6_final.gds
+TOP_USED_SPARES ?= build/fail_merger_1.1/spare_cells.csv
 SLICE_SIGNOFF ?= build/signoff/hash_slice
 TOP_SIGNOFF ?= build/signoff/fail_merger
 TOP_SDC_DIR ?= constraints/fail_merger
@@ -35,7 +36,7 @@ define layout_checks
 check-$(1)-outline check-$(1)-decap check-$(1)-spare_cells: check-$(1)-%:
 	@mkdir -p $(CHECKS)/$(1)/logs
 	@rm -f $(CHECKS)/$(1)/$$*.rpt
-	CHECK_ODB=$(2) CHECK_DIR=$(CHECKS)/$(1) $(OPENROAD) scripts/$$*.tcl > $(CHECKS)/$(1)/logs/$$*.log 2>&1 \
+	$(4) CHECK_ODB=$(2) CHECK_DIR=$(CHECKS)/$(1) $(OPENROAD) scripts/$$*.tcl > $(CHECKS)/$(1)/logs/$$*.log 2>&1 \
 	    || { cat $(CHECKS)/$(1)/$$*.rpt 2>/dev/null || tail -n 5 $(CHECKS)/$(1)/logs/$$*.log; exit 1; }
 	@cat $(CHECKS)/$(1)/$$*.rpt
 
@@ -49,7 +50,7 @@ check-$(1)-current_density:
 endef
 
 $(eval $(call layout_checks,hash_slice,$(SLICE_FINAL),$(SLICE_SIGNOFF)))
-$(eval $(call layout_checks,fail_merger,$(TOP_FINAL),$(TOP_SIGNOFF)))
+$(eval $(call layout_checks,fail_merger,$(TOP_FINAL),$(TOP_SIGNOFF),USED_MAP=$(TOP_USED_SPARES)))
 
 # flat timing and the clock tree over the hierarchy, one sta session for each mode and corner
 .PHONY: check-fail_merger-flat_timing check-fail_merger-clock_tree check-fail_merger-tm2_spacing
@@ -78,11 +79,12 @@ check-fail_merger-tm2_spacing:
 FAULTS := $(CHECKS)/faults
 
 .PHONY: fault-flat_timing fault-flat_parasitics fault-clock_tree fault-outline fault-decap fault-spare_cells fault-spare_group \
-        fault-current_density fault-tm2_spacing
+        fault-spare_map fault-current_density fault-tm2_spacing fault-mask_list fault-start_fingerprint
 
 check-faults:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k fault-flat_timing fault-flat_parasitics fault-clock_tree \
-	    fault-outline fault-decap fault-spare_cells fault-spare_group fault-current_density fault-tm2_spacing fault-sdc_readback
+	    fault-outline fault-decap fault-spare_cells fault-spare_group fault-spare_map fault-current_density fault-tm2_spacing \
+	    fault-sdc_readback fault-mask_list fault-start_fingerprint fault-liberty_readback
 
 # setup uncertainty above the period
 fault-flat_timing:
@@ -144,14 +146,23 @@ fault-$(1):
 	    'if {[string match $(3) [$$$$inst getName]]} {$$$$inst setDoNotTouch 0; odb::dbInst_destroy $$$$inst}};' \
 	    'write_db $(FAULTS)/$(1)/bare.odb' > $(FAULTS)/$(1)/make.tcl
 	$(OPENROAD) $(FAULTS)/$(1)/make.tcl > $(FAULTS)/$(1)/make.log 2>&1
-	! CHECK_ODB=$(FAULTS)/$(1)/bare.odb CHECK_DIR=$(FAULTS)/$(1) $(OPENROAD) scripts/spare_cells.tcl \
+	! $(5) CHECK_ODB=$(FAULTS)/$(1)/bare.odb CHECK_DIR=$(FAULTS)/$(1) $(OPENROAD) scripts/spare_cells.tcl \
 	    > $(FAULTS)/$(1)/check.log 2>&1
 	grep "$(4)" $(FAULTS)/$(1)/spare_cells.rpt
 endef
 
 # every spare of the slice, and one group of the top, whose window must be the only one left without a group
 $(eval $(call spare_fault,spare_cells,$(SLICE_FINAL),spare_*,^FAIL windows))
-$(eval $(call spare_fault,spare_group,$(TOP_FINAL),spare_0_*,^FAIL windows .* 1 lack one$$$$))
+$(eval $(call spare_fault,spare_group,$(TOP_FINAL),spare_0_*,^FAIL windows .* 1 lack one$$$$,USED_MAP=$(TOP_USED_SPARES)))
+
+# the change's map with its first used cell left out, so that the cell reads as a spare that lost its ties
+fault-spare_map:
+	@mkdir -p $(FAULTS)/spare_map
+	awk -F, -v OFS=, 'NR > 1 && $$NF != "" && !done {$$NF = ""; done = 1} {print}' $(TOP_USED_SPARES) \
+	    > $(FAULTS)/spare_map/spare_cells.csv
+	! USED_MAP=$(FAULTS)/spare_map/spare_cells.csv CHECK_ODB=$(TOP_FINAL) CHECK_DIR=$(FAULTS)/spare_map \
+	    $(OPENROAD) scripts/spare_cells.tcl > $(FAULTS)/spare_map/check.log 2>&1
+	grep "^FAIL tied" $(FAULTS)/spare_map/spare_cells.rpt
 
 # one segment of the slice's grid carrying an ampere
 fault-current_density:
@@ -192,3 +203,21 @@ integration-tables:
 	done
 	$(PYTHON_EXE) scripts/integration_tables.py --run "$(RUN)" --commit "$(COMMIT)" --signoff $(dir $(TOP_SIGNOFF)) \
 	    --checks $(CHECKS) --clock-insertion $(INSERTION_DIR)
+
+# release 1.0's GDS against a copy with one Metal1 box added, a mask the change may not touch
+fault-mask_list:
+	@mkdir -p $(FAULTS)/mask_list
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    top = layout.top_cell(); top.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[2])' \
+	    build/fail_merger/6_final.gds $(FAULTS)/mask_list/metal1.gds
+	! $(PYTHON_EXE) scripts/mask_list.py build/fail_merger/6_final.gds $(FAULTS)/mask_list/metal1.gds \
+	    --output $(FAULTS)/mask_list/masks.txt > $(FAULTS)/mask_list/check.log 2>&1
+	grep "^8/0 .*DIFFERS, not allowed" $(FAULTS)/mask_list/masks.txt
+
+# release 1.0's fingerprint with the netlist's hash changed
+fault-start_fingerprint:
+	@mkdir -p $(FAULTS)/start_fingerprint
+	sed '/6_final.v$$/s/^./x/' $(RELEASE_FINGERPRINT) > $(FAULTS)/start_fingerprint/release.sha256
+	! python3 scripts/layout_fingerprint.py $(TOP_BUILD) --expect $(FAULTS)/start_fingerprint/release.sha256 \
+	    > $(FAULTS)/start_fingerprint/check.log 2>&1
+	grep "^DIFFERS 6_final.v" $(FAULTS)/start_fingerprint/check.log

@@ -14,7 +14,7 @@ scan-sim-hash_slice:
 	tclsh scripts/scan_shift_sim.tcl -level hash_slice -netlist $(call dft_db,hash_slice) -work $(DFT)/scan_hash_slice
 
 scan-sim-fail_merger:
-	tclsh scripts/scan_shift_sim.tcl -level fail_merger -netlist $(call dft_db,fail_merger) \
+	tclsh scripts/scan_shift_sim.tcl -level fail_merger -netlist $(call dft_db,fail_merger_1.1) \
 	    -slice-netlist $(call dft_db,hash_slice) -work $(DFT)/scan_fail_merger
 
 # no control output unknown after reset, on the RTL and on the top's latest netlist
@@ -22,7 +22,7 @@ four-state-sim:
 	tclsh scripts/four_state_sim.tcl -work $(DFT)/four_state_rtl
 
 four-state-sim-netlist:
-	tclsh scripts/four_state_sim.tcl -netlist $(call dft_db,fail_merger) -slice-netlist $(call dft_db,hash_slice) \
+	tclsh scripts/four_state_sim.tcl -netlist $(call dft_db,fail_merger_1.1) -slice-netlist $(call dft_db,hash_slice) \
 	    -work $(DFT)/four_state_netlist
 
 # Both checks must fail on a bad input made here from the good one: the slice netlist with the scan input of

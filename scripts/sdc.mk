@@ -7,14 +7,14 @@ SDC_CORNERS := slow fast
 
 # each level's final netlist and its parasitics, % standing for the corner
 SLICE_FINAL_DIR ?= build/hash_slice
-TOP_FINAL_DIR ?= build/fail_merger
+TOP_FINAL_DIR ?= build/fail_merger_1.1
 SLICE_SPEF ?= $(SLICE_FINAL_DIR)/6_final_%.spef
 TOP_SPEF ?= $(TOP_FINAL_DIR)/6_final_%.spef
 TOP_SLICE_LIB ?= $(TOP_SLICE_DIR)/hash_slice_%.lib
 
 # The flow's own outputs are brought up to date first. Copies elsewhere are taken as they are.
 SLICE_SDC_AFTER := $(if $(filter build/hash_slice,$(SLICE_FINAL_DIR)),hash_slice-final)
-TOP_SDC_AFTER := $(if $(filter build/fail_merger,$(TOP_FINAL_DIR)),fail_merger-final)
+TOP_SDC_AFTER := $(if $(filter build/fail_merger_1.1,$(TOP_FINAL_DIR)),change1-final)
 
 .PHONY: sdc-standalone sdc-readback fault-sdc_readback
 

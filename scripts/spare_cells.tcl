@@ -40,12 +40,31 @@ proc tied {iterm} {
     return 0
 }
 
+# a metal-only change names the spare cells it used in its own map, whose last column says what each does now
+set used [dict create]
+if {[info exists ::env(USED_MAP)]} {
+    set channel [open $::env(USED_MAP)]
+    gets $channel header
+    if {[lindex [split $header ,] end] ne "used_by"} {
+        error "$::env(USED_MAP) has no used_by column"
+    }
+    while {[gets $channel line] >= 0} {
+        set fields [split $line ,]
+        if {[lindex $fields end] ne ""} {
+            dict set used [lindex $fields 0] [lindex $fields end]
+        }
+    }
+    close $channel
+}
+
 # spares are recognised by the instance name prefix spare_. a spare with a clock pin counts as a flop, and it
-# must have no scan pins.
+# must have no scan pins. a used spare is counted apart, and an untied input of any other one fails.
 set gates {}
 set flops {}
 set untied {}
 set scanned {}
+set consumed {}
+set mapped_tied {}
 set channel [open $map w]
 puts $channel "instance,master,x,y"
 foreach inst [$block getInsts] {
@@ -55,15 +74,17 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
-        lappend pins [$mterm getName]
-        if {![tied $iterm]} {
+            lappend pins [$mterm getName]
+        if {![tied $iterm] && ![dict exists $used [$inst getName]]} {
             lappend untied [$inst getName]/[$mterm getName]
         }
     }
     lassign [$inst getLocation] x y
     set entry [list [$inst getName] [microns [expr {$x + [$master getWidth] / 2}]] \
         [microns [expr {$y + [$master getHeight] / 2}]]]
-    if {"CLK" in $pins} {
+    if {[dict exists $used [$inst getName]]} {
+        lappend consumed $entry
+    } elseif {"CLK" in $pins} {
         lappend flops $entry
         if {"SCD" in $pins || "SCE" in $pins} {
             lappend scanned [$inst getName]
@@ -118,6 +139,7 @@ proc inside {entry box} {
 }
 
 set covered 0
+set used_windows {}
 set empty 0
 set served 0
 set missing {}
@@ -136,7 +158,10 @@ for {set i 0} {$i < $window_columns} {incr i} {
         }
         set has_gate [llength [lmap entry $gates {expr {[inside $entry $box] ? 1 : [continue]}}]]
         set has_flop [llength [lmap entry $flops {expr {[inside $entry $box] ? 1 : [continue]}}]]
-        if {$has_gate && $has_flop} {
+        set taken [lmap entry $consumed {expr {[inside $entry $box] ? [lindex $entry 0] : [continue]}}]
+        if {[llength $taken]} {
+            lappend used_windows [format "(%.0f, %.0f): %s" [lindex $box 0] [lindex $box 1] [join [lsort $taken] " "]]
+        } elseif {$has_gate && $has_flop} {
             incr served
         } else {
             lappend missing [format "(%.0f, %.0f)" [lindex $box 0] [lindex $box 1]]
@@ -144,10 +169,19 @@ for {set i 0} {$i < $window_columns} {incr i} {
     }
 }
 verdict windows [expr {![llength $missing]}] [format \
-    "%d of %d windows of %.1f x %.1f um hold a group, %d covered by macros, %d without rows, %d lack one" \
-    $served [expr {$window_columns * $window_rows}] $step_x $step_y $covered $empty [llength $missing]]
+    "%d of %d windows of %.1f x %.1f um hold an unused group, %d used by the change, %d covered by macros,\
+    %d without rows, %d lack one" $served [expr {$window_columns * $window_rows}] $step_x $step_y \
+    [llength $used_windows] $covered $empty [llength $missing]]
 foreach corner [lrange $missing 0 19] {
     lappend lines "     no group in the window at $corner um"
+}
+if {[dict size $used]} {
+    set unknown [lmap name [dict keys $used] {expr {[lsearch -index 0 $consumed $name] < 0 ? $name : [continue]}}]
+    verdict used [expr {![llength $unknown]}] "[llength $consumed] spare cells used by the change, in\
+        [llength $used_windows] windows that keep no whole group, [llength $unknown] mapped cells missing"
+    foreach window $used_windows {
+        lappend lines "     used at $window"
+    }
 }
 
 puts [join $lines \n]

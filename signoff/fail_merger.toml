@@ -1,15 +1,40 @@
 include = "signoff/fail_merger.limits.toml"
 design = "designs/fail_merger.json"
 
-# a trial run on an earlier stage names its database with -D odb=...
+# Release 1.1: change 1 made on release 1.0's routed top with spare cells, on metal and via layers only.
+# A trial run on an earlier stage names its database with -D odb=...
 [vars]
-odb = "build/fail_merger/6_final.odb"
+odb = "build/fail_merger_1.1/6_final.odb"
 slice_views = "build/hash_slice/views"
+slice_lef = "build/hash_slice/views/hash_slice_antenna.lef"
 
 [files]
-synth = "build/fail_merger/1_synth.v"
+synth = "build/fail_merger_1.1/1_synth.v"
 odb = "$odb"
-gds = "build/fail_merger/6_final.gds"
+gds = "build/fail_merger_1.1/6_final.gds"
+
+# release 1.0's routed and filled top, rebuilt from its own RTL
+[frozen]
+start = "build/fail_merger/6_final.odb"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change: spare cells take the new logic, and only Metal2 to Metal5 and Via1 to Via4 change. Metal1 is left out because every new Via1 lands on a cell pin and carries a Metal1 enclosure, which the database counts as a Metal1 shape; the router drew no Metal1 wire, and the mask list compares the Metal1 mask of both GDS files"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"
@@ -33,7 +58,7 @@ model = ["tb/models/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bi
 
 [[macro]]
 name = "hash_slice"
-lef = "$slice_views/hash_slice.lef"
+lef = "$slice_lef"
 gds = "build/hash_slice/6_final.gds"
 lib = { slow = "$slice_views/hash_slice_slow.lib", fast = "$slice_views/hash_slice_fast.lib", typical = "$slice_views/hash_slice_typ.lib" }
 
@@ -111,6 +136,61 @@ scheme = "static"
 from = ["u_slice*.drn_data"]
 to = ["u_drain_fifo.in_data_q"]
 reason = "bits 62 to 57 of a slice's entry word are tied to zero inside the slice, so its view gives them no clock"
+
+# Release 1.1's MBIST outcome lies in spare flops, named here as its spare map names them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_64_flop_0"]
+reason = "the held MBIST valid (u_mbist_ctrl.result_valid in spare_64_flop_0) passes the two-flop synchroniser of spare_47_flop_0 and spare_47_flop_1"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spare_80_flop_0"]
+to = ["spare_46_flop_1"]
+reason = "the held MBIST fail (u_mbist_ctrl.result_fail in spare_80_flop_0) is loaded into u_apb_regs.mbist_fail_held (spare_46_flop_1) only while the first flop after the valid's synchroniser is low, and is stable from the valid's first sample to its fourth, after which STATUS shows it"
+
+# MBIST outcome against its set and clear events, over every pclk phase
+[[extra_bench]]
+top = "fail_merger_tb"
+files = ["tb/fail_merger_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=race_fall_a +sram_fault_ns=0 +sram_fault_stride=2",
+    "+test=race_fall_b +sram_fault_ns=0 +sram_fault_stride=2",
+    "+test=race_reset_a +sram_fault_ns=0 +sram_fault_stride=2",
+    "+test=race_reset_b +sram_fault_ns=0 +sram_fault_stride=2",
+    "+test=race_pulse_a +sram_fault_ns=0 +sram_fault_stride=2",
+    "+test=race_pulse_b +sram_fault_ns=0 +sram_fault_stride=2",
+]
+
+# mutants of release 1.1's MBIST outcome, each of which the bench must catch
+[[fault]]
+patch = "tests/faults/mbist_capture_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mbist_done_one_sample.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mbist_done_three_samples.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mbist_fail_not_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mbist_fail_unheld.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mbist_no_entry_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mbist_reset_kept.patch"
+fails = "bench"
 
 # ports
 [[allow]]

@@ -11,8 +11,10 @@ export PLATFORM = ihp-sg13g2
 # The slice and its bank wrapper stay out, because the slice enters as its
 # views. Read as RTL, the black box would take the slice's parameters, which
 # its Liberty view does not have.
-SLICE_RTL = $(PROJECT_ROOT)/rtl/hash_slice.sv $(PROJECT_ROOT)/rtl/sram_sp_512x64.sv
-export VERILOG_FILES = $(filter-out $(SLICE_RTL),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+# Release 1.0's layout is rebuilt from its own RTL, recovered into the build folder.
+TOP_RTL_DIR ?= $(PROJECT_ROOT)/rtl
+SLICE_RTL = $(TOP_RTL_DIR)/hash_slice.sv $(TOP_RTL_DIR)/sram_sp_512x64.sv
+export VERILOG_FILES = $(filter-out $(SLICE_RTL),$(sort $(wildcard $(TOP_RTL_DIR)/*.sv)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/fail_merger/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
