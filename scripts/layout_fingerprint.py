@@ -54,8 +54,9 @@ if arguments.output:
 print(text, end="")
 
 if arguments.expect:
-    expected = {line.split(None, 1)[1]: line.split(None, 1)[0] for line in open(arguments.expect)
-                if line.strip() and not line.startswith("#")}
+    entries = [line.strip() for line in open(arguments.expect)]
+    expected = {entry.split(None, 1)[1]: entry.split(None, 1)[0] for entry in entries
+                if entry and not entry.startswith("#")}
     actual = {line.split(None, 1)[1]: line.split(None, 1)[0] for line in lines}
     if set(expected) != set(actual):
         sys.exit(f"the fingerprint names {sorted(expected)}, the build {sorted(actual)}")
