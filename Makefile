@@ -309,7 +309,7 @@ handoff: hash_slice-gds hash_slice-antenna change1-final change1-views change1-m
 	cp $(SLICE)/views/hash_slice_antenna.lef $(HANDOFF)/hash_slice/hash_slice.lef
 	cp $(CHANGE_BUILD)/6_final.gds $(CHANGE_BUILD)/6_final.v $(CHANGE_BUILD)/6_final.spef \
 	    $(CHANGE_BUILD)/6_final_slow.spef $(CHANGE_BUILD)/6_final_fast.spef \
-	    $(CHANGE_VIEW_FILES) $(CHANGE_BUILD)/spare_cells.csv $(TOP_BUILD)/scan_chains.txt \
+	    $(CHANGE_VIEW_FILES) $(CHANGE_BUILD)/spare_cells.csv $(CHANGE_BUILD)/scan_chains.txt \
 	    runs/fail_merger/change1_masks.txt $(HANDOFF)/fail_merger/
 	cp constraints/fail_merger/*.sdc $(HANDOFF)/fail_merger/
 	for level in hash_slice fail_merger; do \

@@ -243,8 +243,10 @@ its starting point.
      - high
      - The 1.0 RTL is recovered from a committed patch of the change, and the
        start is rebuilt from it and shown equal to release 1.0.
-     - the clean ``make signoff`` of release 1.1, whose record holds the
-       comparison of the start with release 1.0
+     - ``make change1-start``, which every ``make signoff`` of release 1.1
+       runs, against the fingerprint of release 1.0 built from its own commit
+       (runs/fail_merger/14-change1.rst). A clean ``make signoff`` of one
+       commit has not yet run for release 1.1.
    * - C4
      - The clock-leaf budget covered fanout but not slew. Four more flops on
        one ``buf_4`` leaf add about 32 fF and 30 ps of slew at typical, while

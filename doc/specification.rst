@@ -833,8 +833,12 @@ release 1.1's RTL synthesised as release 1.0's was, register by register.
 
 The eight new flops are on no scan chain. Their D inputs cannot be observed
 and their outputs cannot be set by scan, so the stuck-at faults on the pins
-of the used spare cells are lost to scan test, apart from the read data
-register's own, which stays on its chain.
+of the used spare cells are lost to scan test, apart from those that the
+read data register, which stays on its chain, still observes. That is at
+most 144 faults on the 72 connected pins of the 22 used cells, 0.07% of the
+102,216 connected signal pins of the top's own cells, the slices not counted
+(runs/fail_merger/14-change1.rst). The spares' pins were untestable before
+the change too, since every input was tied.
 
 Verification
 ------------

@@ -306,6 +306,7 @@ $(CHANGE_BUILD)/5_change.odb: $(CHANGE_BUILD)/change.stamp
 	    RESULT=$@ \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/change1.tcl > $(CHANGE_BUILD)/logs/5_change.log 2>&1 \
 	    || (tail -20 $(CHANGE_BUILD)/logs/5_change.log; rm -f $@; exit 1)
+	cp $(TOP_BUILD)/scan_chains.txt $(CHANGE_BUILD)/scan_chains.txt
 	cat $(CHANGE_BUILD)/reports/change1_slack_before.rpt $(CHANGE_BUILD)/reports/change1_slack.rpt \
 	    $(CHANGE_BUILD)/reports/change1_electrical.rpt $(CHANGE_BUILD)/reports/change1_clock_slew.rpt
 
