@@ -383,8 +383,9 @@ clears that mark on what it changes.
 
 A metal-only fix changes the signal wiring, Metal2 to Metal5 and the vias
 Via1 to Via4, through which it reaches the Metal1 pins of the cells. Metal1
-holds only the cells' pins and the row rails at both levels and stays as it
-is, as do the device layers, the contacts, and TopVia1 to TopMetal2, which
+holds only the cells' pins and the row rails at both levels. It stays as it
+is apart from the enclosures of changed Via1 cuts, which can reach a few tens
+of nanometres past a pin (20 places in change 1), as do the device layers, the contacts, and TopVia1 to TopMetal2, which
 carry the supply grid. A fix inside a slice changes
 the one ``hash_slice`` cell and so all four copies. The fill of each level is
 drawn on its final layout, so the fill of the changed layers is drawn again

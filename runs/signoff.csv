@@ -8,16 +8,16 @@ fail_merger,bench_write_latency_cycles,9
 fail_merger,cell_area_um2,710907
 fail_merger,core_area_um2,7.00979e+06
 fail_merger,die_area_um2,7.45017e+06
-fail_merger,excepted_endpoints,666
+fail_merger,excepted_endpoints,678
 fail_merger,exceptions,16
-fail_merger,hold_slack_ns,0.014324
+fail_merger,hold_slack_ns,0.014326
 fail_merger,max_delays_ns,68.695
 fail_merger,period_ns,8.695
-fail_merger,power_mw,54.9124
-fail_merger,setup_slack_ns,0.177541
-fail_merger,synth_cells,22668
-fail_merger,timed_endpoints,54346
-fail_merger,wire_length_um,2.74615e+06
+fail_merger,power_mw,54.9607
+fail_merger,setup_slack_ns,0.179503
+fail_merger,synth_cells,22663
+fail_merger,timed_endpoints,54386
+fail_merger,wire_length_um,2.7509e+06
 hash_slice,bench_backlog_next_window_stall_cycles,0
 hash_slice,bench_backlog_stall_cycles,1068
 hash_slice,bench_ingress_rate_permille,1000

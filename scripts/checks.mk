@@ -212,7 +212,7 @@ fault-mask_list:
 	    build/fail_merger/6_final.gds $(FAULTS)/mask_list/metal1.gds
 	! $(PYTHON_EXE) scripts/mask_list.py build/fail_merger/6_final.gds $(FAULTS)/mask_list/metal1.gds \
 	    --output $(FAULTS)/mask_list/masks.txt > $(FAULTS)/mask_list/check.log 2>&1
-	grep "^8/0 .*DIFFERS, not allowed" $(FAULTS)/mask_list/masks.txt
+	grep "^8/0 .*elsewhere" $(FAULTS)/mask_list/masks.txt
 
 # release 1.0's fingerprint with the netlist's hash changed
 fault-start_fingerprint:

@@ -16,9 +16,14 @@ parser.add_argument("after")
 parser.add_argument("--output", required=True)
 parser.add_argument("--allowed", default="Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4",
                     help="masks that may differ")
+parser.add_argument("--enclosures", default="Metal1",
+                    help="masks that may differ only at the enclosures of changed cuts of the via above them")
 parser.add_argument("--threads", type=int, default=4)
 arguments = parser.parse_args()
 allowed = arguments.allowed.split()
+enclosures = arguments.enclosures.split()
+VIA_ABOVE = {"Metal1": "Via1", "Metal2": "Via2", "Metal3": "Via3", "Metal4": "Via4", "Metal5": "TopVia1"}
+NUMBERS = {name: number for number, name in NAMES.items()}
 
 layouts = []
 for path in (arguments.before, arguments.after):
@@ -37,9 +42,9 @@ keys = sorted({(info.layer, info.datatype) for layout in layouts for info in lay
 # Each layer is compared hierarchically, so cells that both files share are compared once.
 store = db.DeepShapeStore()
 store.threads = arguments.threads
-rows = []
-bad = []
-for layer, datatype in keys:
+
+
+def changed(layer, datatype):
     regions = []
     for layout in layouts:
         index = layout.find_layer(layer, datatype)
@@ -47,27 +52,41 @@ for layer, datatype in keys:
             regions.append(db.Region())
         else:
             regions.append(db.Region(layout.top_cell().begin_shapes_rec(index), store))
-    difference = regions[0] ^ regions[1]
+    return regions[0] ^ regions[1]
+
+
+# A metal named in enclosures may differ only where it touches a changed cut of the via above, within
+# 0.3 um: the enclosure that a new cut needs on a cell pin, or that a removed cut leaves behind.
+rows = []
+bad = []
+for layer, datatype in keys:
+    difference = changed(layer, datatype)
     count = difference.count()
     area = difference.area() * before.dbu * before.dbu
     name = NAMES.get(layer, "other")
+    verdict = "same"
     if count:
-        rows.append((f"{layer}/{datatype}", name, count, area))
-        if name not in allowed:
+        verdict = "differs"
+        if name in enclosures and name not in allowed:
+            cuts = changed(NUMBERS[VIA_ABOVE[name]], 0).sized(int(round(0.3 / before.dbu)))
+            stray = difference.not_interacting(cuts).count()
+            verdict = f"differs at {count - stray} cut enclosures" + (f", {stray} elsewhere" if stray else "")
+            if stray:
+                bad.append(f"{layer}/{datatype} ({name}) away from the cuts")
+        elif name not in allowed:
+            verdict = "DIFFERS, not allowed"
             bad.append(f"{layer}/{datatype} ({name})")
-    else:
-        rows.append((f"{layer}/{datatype}", name, 0, 0.0))
+    rows.append((f"{layer}/{datatype}", name, count, area, verdict))
 
 with open(arguments.output, "w") as report:
     report.write(f"# written by scripts/mask_list.py: {arguments.before} against {arguments.after}\n")
-    report.write(f"# masks allowed to differ: {' '.join(allowed)}\n")
+    report.write(f"# masks allowed to differ: {' '.join(allowed)}, and {' '.join(enclosures)} at changed cut enclosures\n")
     report.write("# shapes are compared, text labels are not, since they make no mask\n")
     report.write(f"{'layer':<9} {'mask':<10} {'xor polygons':>12} {'xor area um2':>14}  verdict\n")
-    for key, name, count, area in rows:
-        verdict = "same" if not count else ("differs" if name in allowed else "DIFFERS, not allowed")
+    for key, name, count, area, verdict in rows:
         report.write(f"{key:<9} {name:<10} {count:>12} {area:>14.3f}  {verdict}\n")
-    changed = sorted({name for _, name, count, _ in rows if count})
-    report.write(f"masks that differ: {' '.join(changed) if changed else 'none'}\n")
+    masks = sorted({name for _, name, count, _, _ in rows if count})
+    report.write(f"masks that differ: {' '.join(masks) if masks else 'none'}\n")
 
 print(open(arguments.output).read())
 if bad:

@@ -13,26 +13,39 @@ own clock, and a March C- controller tests all 12 SRAMs. The block is built in
 IHP SG13G2 for 115 MHz at the slow corner, as four placed copies of one
 hardened slice around a central spine.
 
-![top, routed: four slices around the spine with the FIFO SRAMs](runs/fail_merger/final.png)
+![top, routed, release 1.1: four slices around the spine with the FIFO SRAMs](runs/fail_merger/final_1.1.png)
 
 ## Status
 
-Both levels are signed off. One `make signoff` from an empty `build/` on a
-fresh clone gave SIGNOFF PASS on `hash_slice` and on `fail_merger`, and every
-one of the project's own checks passed, in 3 hours 35 minutes at
-`SIGNOFF_JOBS=8` (runs/make-signoff-1.rst, commit 14991c9). It reproduced the
-incremental build's layouts exactly. The release runs of both levels pass
-too (runs/hash_slice/release-1.rst, runs/fail_merger/release-1.rst). The top
-takes the signed-off slice as a black box in DRC and LVS, and its density deck
-reads the merged GDS with the slices' fill, since the kit's density rules are
-global over a die. The one target that stays unmet is the slices' SRAMs on one
-long edge, which would take the slice to 34% utilization (see the
-specification, section Floorplan, and `signoff/pending`). Worst slacks are
-thin but positive: hold +0.014 ns at the top's fast corner, setup +0.019 ns on
-the slice's read-index path (runs/hash_slice/signoff-7.rst).
+Release 1.1 adds the MBIST outcome to `STATUS` (bits 3 and 4), made as a
+metal-only fix on release 1.0's routed and filled top (change 1). The top's
+flow lays out release 1.0's RTL, recovered from the committed patch of the
+change (`eco/change1.patch`), and the rebuilt layout matches release 1.0
+built from its own commit: database, DEF, netlist and GDS
+(`make change1-start`, runs/fail_merger/14-change1.rst). The change stage
+(`make change1-final`) maps the new logic onto 22 cells of five spare groups
+and routes 59 nets again. No cell is added, moved or resized. Metal2 to
+Metal5 and Via1 to Via4 change, and Metal1 only at the enclosures of changed
+Via1 cuts, 20 places of 0.255 um2 in all (`runs/fail_merger/change1_masks.txt`).
+`hash_slice` does not change.
+
+Release 1.1 is signed off on the incremental build of this session, which
+started from an empty `build/`: SIGNOFF PASS on `hash_slice` and on
+`fail_merger`, with `frozen` passed at the top, and every own check passing
+(runs/fail_merger/signoff-5.rst). One `make signoff` from an empty `build/`
+on a fresh clone of one commit has not run for release 1.1; release 1.0's
+did (runs/make-signoff-1.rst). The one target that stays unmet is the
+slices' SRAMs on one long edge, which would take the slice to 34%
+utilization (see the specification, section Floorplan, and
+`signoff/pending`). Worst slacks are thin but positive: hold +0.014 ns at
+the top's fast corner, setup +0.019 ns on the slice's read-index path.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
+| change 1 made metal-only on release 1.0 | no cell added, moved, resized or removed; only Metal2 to Metal5 and Via1 to Via4 change | 0, 0, 0, 0; 22 spare cells in 5 groups, 73 nets routed again; masks in `runs/fail_merger/change1_masks.txt` | runs/fail_merger/signoff-5.rst, runs/fail_merger/14-change1.rst |
+| start of change 1 equal to release 1.0 | same database, DEF, netlist and GDS | same (GDS with its dates as zeros) | `make change1-start`, runs/fail_merger/14-change1.rst |
+| MBIST outcome in `STATUS` after `mbist_en` falls | passing and failing runs, every `pclk` phase, resets | every read 0/0 or the run's outcome | bench `test=mbist`, `race_*` extra benches, gatesim, runs/fail_merger/signoff-5.rst |
+| new clock pins, slew at typical | 150 ps | 35.1 to 46.6 ps; worst pin of the top 134.1 ps | runs/fail_merger/14-change1.rst, runs/fail_merger/signoff-5.rst |
 | ingress rate, load rising to 40% | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, runs/make-signoff-1.rst, 14991c9 |
 | one slice saturated | 500 per 1,000 cycles | 500 | bench `test=slice_rate`, runs/make-signoff-1.rst, 14991c9 |
 | acceptance to bank write | 12 cycles at most | 9 | bench `test=latency`, runs/make-signoff-1.rst, 14991c9 |
@@ -50,12 +63,12 @@ the slice's read-index path (runs/hash_slice/signoff-7.rst).
 | slice die area | 1,214,000 um2 at most | 1,213,696 um2 | runs/make-signoff-1.rst, 14991c9 |
 | top die area | 7,460,000 um2 at most | 7,450,173 um2 | runs/make-signoff-1.rst, 14991c9 |
 | decap share of free row area | at least 50% | 95.1% (slice), 93.7% (top) | runs/make-signoff-1.rst, 14991c9 |
-| spare groups, one per 150 um square | every square | 42 of 42 (slice), 120 of 120 (top) | runs/make-signoff-1.rst, 14991c9 |
-| top setup and hold, routed, every mode and corner | 0 ns | +0.178 ns, +0.014 ns | runs/make-signoff-1.rst, 14991c9 |
-| flat setup and hold over both levels, every mode, both corners | 0 ns | +0.058 ns, +0.014 ns | runs/make-signoff-1.rst, 14991c9 |
+| spare groups, one per 150 um square | every square | 42 of 42 (slice); top 115 unused and 5 used by change 1, of 120 | runs/fail_merger/signoff-5.rst |
+| top setup and hold, routed, every mode and corner | 0 ns | +0.180 ns, +0.014 ns | runs/fail_merger/signoff-5.rst |
+| flat setup and hold over both levels, every mode, both corners | 0 ns | +0.058 ns, +0.014 ns | runs/fail_merger/signoff-5.rst |
 | top insertion delay, from `clk` to the latest register | 5.1 ns | 3.844 ns | runs/make-signoff-1.rst, 14991c9 |
 | clock skew over both levels | 0.8 ns | 0.579 ns | runs/make-signoff-1.rst, 14991c9 |
-| top static IR drop at workload power | 1.0% | 0.279% (54.91 mW) | runs/make-signoff-1.rst, 14991c9 |
+| top static IR drop at workload power | 1.0% | 0.279% (54.96 mW) | runs/fail_merger/signoff-5.rst |
 | static drop of both levels at 1.25 times the workload's power | 2% per rail | 0.43% (VDD), 0.36% (VSS) | runs/make-signoff-1.rst, 14991c9 |
 | current density at 1.25 times the workload's power | 70% of the DC limit | 18.8% (top), 10.0% (slice) | runs/make-signoff-1.rst, 14991c9 |
 | stand-alone SDC against the project's, every mode, slow and fast | same worst setup and hold | within 0.1 ps, 12 of 12 | `make sdc-readback` after the clean build, runs/make-signoff-1.rst, runs/fail_merger/sdc-readback-1.rst, 14991c9 |
@@ -67,9 +80,15 @@ records, which the window-end backlog needs (see the design review table).
 
 ## Release
 
+Release 1.1 is release 1.0 with change 1, signed off in
+runs/fail_merger/signoff-5.rst on the build of run 14
+(runs/fail_merger/14-change1.rst), flow of commits 62d4c6e to 18e2797.
+Its clean `make signoff` from one commit has not run.
+
 Release 1.0 is the design, constraints and flow of commit 14991c9, which the
-clean `make signoff` and both release runs signed off (local tag `v1.0`). The
-commits after it add only run records, documents and the integration tables.
+clean `make signoff` and both release runs signed off. It stays buildable
+from that commit, and the top's flow here rebuilds its layout as the start
+of change 1.
 
 ## RTL freeze
 
@@ -96,7 +115,11 @@ Other targets:
 | target | what it builds |
 |---|---|
 | `make hash_slice-place`, `make fail_merger-place` | a level through placement |
-| `make fail_merger-eco` | the top routed and repaired on its extracted wires |
+| `make fail_merger-eco` | release 1.0's top routed and repaired on its extracted wires |
+| `make change1-start` | release 1.0's rebuilt top held to the fingerprint of release 1.0 built from its own commit |
+| `make change1-final`, `make change1-views` | release 1.1: change 1 on release 1.0's routed top, its filled GDS and views |
+| `make change1-masks` | the masks that differ between release 1.0 and 1.1 (`runs/fail_merger/change1_masks.txt`) |
+| `make liberty-readback` | each level's timing models read back against the clock latencies of its database |
 | `make check-hash_slice`, `make check-fail_merger` | the project's own sign-off checks on the final layouts |
 | `make check-faults` | each own check run once on a bad input, where it must fail |
 | `make dft` | the scan shift simulation through every chain and the four-state reset simulation |
