@@ -356,6 +356,19 @@ is in reset, in MBIST or initialising completes with ``apb_slverr`` high and
 The counters saturate at their all-ones value and are cleared by a clear and by
 a core reset. The overflow bit is cleared likewise.
 
+``STATUS`` bit 1 is the inverse of the core's ready flag, taken through a
+two-flop synchroniser on ``pclk``. At the end of each initialisation, after a
+core reset or an MBIST run, the flag rises one ``clk`` cycle before
+``in_ready``. Counting as edge 1
+the first rising edge of ``pclk`` after the ``clk`` edge that precedes the rise
+of ``in_ready``, bit 1 reads 0 from edge 2, or from edge 3 when that ``clk``
+edge falls close to edge 1. A read whose setup phase ends at edge 2 or earlier
+returns 1 in bit 1, and every read whose setup phase ends at edge 4 or later
+returns 0. Bit 1 therefore reads 0 only once ``in_ready`` is high, and it
+changes at the first or the second rising edge of ``pclk`` after the ``clk``
+edge at which ``in_ready`` rises. When bit 1 returns to 1 is given in Resets
+and MBIST.
+
 Seeds and hashes
 ----------------
 
@@ -455,6 +468,13 @@ loaded into the core during the initialisation, so traffic resumes with the
 programmed seeds. A clear request that was pending is taken as done. A pending
 read of a ``clk`` register completes with ``apb_slverr``.
 
+``in_ready`` falls as ``rst_n`` is asserted, and ``STATUS`` bit 1 reads 1 from
+the second rising edge of ``pclk`` after the assertion, or from the third when
+the assertion falls close to an edge. A read whose setup phase ends at the
+second edge or earlier returns bit 1 as it was before the reset, and every read
+whose setup phase ends at the fourth edge or later returns 1. Bit 1 stays 1
+until the initialisation after the reset has finished (see Registers).
+
 ``presetn`` alone returns the shadow seeds and ``CTRL`` to their reset values
 and ends any handshake with the core. The active seeds, the map and the
 counters are kept. ``apb_ready`` is low during the reset and for three
@@ -500,6 +520,14 @@ delays every step by one cycle.
      - the memories' BIST enable rises
    * - 9
      - March C- starts
+
+``STATUS`` bit 1 reads 1 from the second rising edge of ``pclk`` after
+``clk`` edge 5, or from the third when edge 5 falls close to a ``pclk`` edge.
+A read whose setup phase ends at the second edge or earlier returns 0 in bit 1
+if the core was ready, and every read whose setup phase ends at the fourth
+edge or later returns 1. Because ``in_ready`` falls one cycle earlier, bit 1
+changes at the second or the third rising edge of ``pclk`` after ``in_ready``
+falls.
 
 The memories' functional enables are held low from at least one cycle before
 their BIST enable rises until one cycle after it falls. March C- runs on all 12 SRAMs in parallel.
@@ -547,6 +575,23 @@ run clears the outcome within a few cycles of ``mbist_done``, since the
 ``pclk`` side shows the outcome only after it has seen it stable on four
 consecutive ``pclk`` edges.
 
+A core reset ends a run at once. As ``rst_n`` is asserted, ``mbist_done``,
+``mbist_fail`` and the memories' BIST enable fall, and ``STATUS`` bits 3 and 4
+are cleared as stated in Resets, also when ``mbist_done`` has already risen.
+The controller samples ``mbist_en`` again from the third rising edge of ``clk``
+at which ``rst_n`` is high, or from the fourth when ``rst_n`` rises close to an
+edge. If ``mbist_en`` is still high, the run starts again from the beginning,
+with that edge as edge 1 of the MBIST entry. ``mbist_done`` then rises after a
+whole March C- run, as many cycles after edge 1 as in a run that ``mbist_en``
+starts, and ``STATUS`` shows the outcome of the new run. ``in_ready`` and
+``out_valid`` stay low from the assertion of ``rst_n`` until the initialisation
+after ``mbist_en`` falls has finished. Bit 1, once set by the entry or by
+``rst_n``, reads 1 until then.
+
+If ``mbist_en`` falls while ``rst_n`` is low, no run starts after the reset.
+The block initialises as after a core reset alone, ``mbist_done`` stays low,
+and bits 3 and 4 read 0.
+
 Requests that meet
 ------------------
 
@@ -574,6 +619,11 @@ Requests that meet
    * - ``mbist_en`` during traffic
      - records taken up to edge 4 of the MBIST entry, and words not taken by
        then, are discarded, see MBIST
+   * - ``rst_n`` during MBIST, ``mbist_en`` high
+     - the run is cut off and starts again from its entry after the reset,
+       see MBIST
+   * - ``mbist_en`` falling while ``rst_n`` is low
+     - no run, the block initialises as after a core reset
    * - a full slice
      - the new address is dropped, see Overflow
 

@@ -452,6 +452,14 @@ core sees the APB reset through its synchroniser, and a seed copy under way is
 repeated after it. What software sees in each case is given in the
 *Fail-signature merger interface*, section "Resets".
 
+The core's ready flag (``core_ready``) is a register of the init and clear
+sequencer, and the ingress FIFO's ready register loads from it, so ``in_ready``
+rises one cycle after the flag. The flag falls with the functional reset, as
+``rst_n`` is asserted or at edge 5 of an MBIST entry, one cycle after the
+quiesce step has cleared ``in_ready``. ``STATUS`` bit 1 is the flag inverted
+after a ``sync_2ff`` on ``pclk``, so it changes at the second ``pclk`` edge
+after the flag, and a read takes it at the end of its setup phase.
+
 MBIST
 ~~~~~
 
@@ -489,6 +497,19 @@ sequence is:
 ``bist_hold`` thus surrounds BIST_EN by at least one cycle on either side, as
 the macro's datasheet requires. The banks' contents after MBIST are never
 used.
+
+The controller, its request synchroniser, the result pair and the collars are
+reset by the synchronised core reset alone. A core reset during a run
+therefore returns the controller to idle as ``rst_n`` is asserted, with
+BIST_EN, ``mbist_done`` and ``mbist_fail`` low, while the core reset holds the
+functional logic. The core reset is released at the second ``clk`` edge at
+which ``rst_n`` is high, and the request synchroniser takes ``mbist_en`` at the
+next edge. With ``mbist_en`` still high, that edge is edge 1 of a new entry and
+the whole sequence above runs again. Between the release and edge 5 of that
+entry the functional logic starts its initialisation, which ``bist_hold`` then
+resets, and the core does not become ready in between. With ``mbist_en`` low
+at that edge the controller stays idle, and the initialisation runs as after a
+core reset alone.
 
 The outcome of the last run is held for ``STATUS`` in a result pair beside
 the controller (``result_valid``, ``result_fail``). The pair loads 1 and
@@ -916,6 +937,29 @@ in which the interface defines them. Its runs are selected by ``+test=``.
      - The same sweep with ``rst_n`` asserted from 3 ns to 17 cycles after
        ``mbist_done``, so that the held outcome lasts from less than one to
        several ``pclk`` samples.
+   * - ``ready_reset``, ``ready_mbist``
+     - Forty falls of the core's ready flag, by ``rst_n`` (``ready_reset``) or
+       by an MBIST entry that ``mbist_en`` ends at edge 10
+       (``ready_mbist``), each aimed at one of twenty 1 ns bins of the
+       ``pclk`` period at both read alignments, and the rise at the end of the
+       initialisation after each. ``STATUS`` is read in every ``pclk`` cycle,
+       and every read must give bit 1 exactly as the interface states, with
+       either value only at the edge that a close edge moves. The rise follows
+       a ``pclk`` edge of the seed copy's handshake by a nearly fixed number of
+       ``clk`` cycles, so it meets only part of the bins (15 and 19 of the 40 in
+       the two runs). Both run as extra benches, as the races do.
+   * - ``mbist_reset``
+     - ``rst_n`` asserted with ``mbist_en`` high at entry edges 2, 4, 6 and 8,
+       2,500 cycles into March C-, and 100 cycles after ``mbist_done``.
+       ``mbist_done`` and ``mbist_fail`` must be low with ``rst_n``, and the
+       new run's ``mbist_done`` must rise exactly as long after the first
+       ``clk`` edge at which ``rst_n`` is high as a first run's after its
+       entry edge 1, plus two cycles. Then twice with ``mbist_en`` falling
+       during the reset, after which
+       ``mbist_done`` must stay low. ``STATUS`` is read in every ``pclk`` cycle
+       and checked exactly in bits 1, 3 and 4, and traffic resumes with an
+       empty map. Run with ``+sram_fault_ns=0 +sram_fault_stride=2`` as an
+       extra bench.
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic, during a counter read and a pending
        clear, an access in the first cycle after it, traffic resumed with the

@@ -49,6 +49,8 @@ class Op:
     MBIST_ENTER = 0x30
     MBIST_EXIT = 0x31
     MBIST_RACE = 0x33
+    READY_RACE = 0x35
+    MBIST_RESET = 0x37
     MEASURE_START = 0x40
     MEASURE_STOP = 0x41
     WAIT_IN_LOW = 0x42
@@ -72,6 +74,10 @@ MBIST_IN_TRAFFIC = 0x0002
 MBIST_PROMPT_EXIT = 0x0004
 MBIST_END_BY_RESET = 0x0008
 MBIST_ANY_PHASE = 0x0010
+MBIST_FIRST_FAIL = 0x0020
+MBIST_AFTER_DONE = 0x0040
+MBIST_DROP_IN_RESET = 0x0080
+READY_BY_MBIST = 0x0100
 
 # STATUS bits 4:3 after an MBIST run
 OUTCOME_PASS = 0x08
@@ -253,7 +259,7 @@ class FailMerger:
 
     def mbist_run(self, argument):
         self.core_reset()
-        if argument & MBIST_END_BY_RESET:
+        if argument & (MBIST_END_BY_RESET | MBIST_DROP_IN_RESET):
             self.outcome = 0
         else:
             self.outcome = OUTCOME_FAIL if argument & MBIST_EXPECT_FAIL else OUTCOME_PASS
@@ -381,8 +387,11 @@ class FailMerger:
             elif opcode == Op.CORE_RESET:
                 self.core_reset()
                 self.outcome = 0
-            elif opcode in (Op.MBIST_ENTER, Op.MBIST_RACE):
+            elif opcode in (Op.MBIST_ENTER, Op.MBIST_RACE, Op.MBIST_RESET):
                 self.mbist_run(argument)
+            elif opcode == Op.READY_RACE:
+                self.core_reset()
+                self.outcome = 0
             elif opcode == Op.APB_RESET:
                 self.apb_reset()
             elif opcode == Op.BOTH_RESET:

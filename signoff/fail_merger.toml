@@ -163,6 +163,17 @@ plusargs = [
     "+test=race_pulse_b +sram_fault_ns=0 +sram_fault_stride=2",
 ]
 
+# STATUS bit 1 against the core's ready flag over every pclk phase, and rst_n during MBIST
+[[extra_bench]]
+top = "fail_merger_tb"
+files = ["tb/fail_merger_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=ready_reset",
+    "+test=ready_mbist",
+    "+test=mbist_reset +sram_fault_ns=0 +sram_fault_stride=2",
+]
+
 # mutants of release 1.1's MBIST outcome, each of which the bench must catch
 [[fault]]
 patch = "tests/faults/mbist_capture_inverted.patch"

@@ -41,6 +41,9 @@ module fail_merger_tb;
     localparam logic [7:0] OP_FAULT_ARM = 8'h32;
     localparam logic [7:0] OP_MBIST_RACE = 8'h33;
     localparam logic [7:0] OP_RACE_COVERAGE = 8'h34;
+    localparam logic [7:0] OP_READY_RACE = 8'h35;
+    localparam logic [7:0] OP_READY_COVERAGE = 8'h36;
+    localparam logic [7:0] OP_MBIST_RESET = 8'h37;
     localparam logic [7:0] OP_MEASURE_START = 8'h40;
     localparam logic [7:0] OP_MEASURE_STOP = 8'h41;
     localparam logic [7:0] OP_WAIT_IN_LOW = 8'h42;
@@ -56,6 +59,10 @@ module fail_merger_tb;
     localparam logic [15:0] MBIST_PROMPT_EXIT = 16'h0004;
     localparam logic [15:0] MBIST_END_BY_RESET = 16'h0008;
     localparam logic [15:0] MBIST_ANY_PHASE = 16'h0010;
+    localparam logic [15:0] MBIST_FIRST_FAIL = 16'h0020;
+    localparam logic [15:0] MBIST_AFTER_DONE = 16'h0040;
+    localparam logic [15:0] MBIST_DROP_IN_RESET = 16'h0080;
+    localparam logic [15:0] READY_BY_MBIST = 16'h0100;
     localparam logic [7:0] APB_WAIT_OK = 8'h01;
     localparam logic [7:0] APB_LATENCY_FIGURE = 8'h10;
 
@@ -837,7 +844,11 @@ module fail_merger_tb;
             if (!apb_ready || apb_slverr) begin
                 fail($sformatf("STATUS read with ready %b, slverr %b", apb_ready, apb_slverr));
             end
-            check_race_read(setup_end_ps, apb_rdata);
+            if (status_exact) begin
+                check_status_read(setup_end_ps, apb_rdata);
+            end else begin
+                check_race_read(setup_end_ps, apb_rdata);
+            end
             #1;
             apb_enable = 1'b0;
             if (!race_watching) begin
@@ -987,6 +998,328 @@ module fail_merger_tb;
         if (missed > 0) begin
             fail($sformatf("%0d pclk phase bins not covered", missed));
         end
+    endtask
+
+    // Exact STATUS reads. Bit 1 and the outcome in bits 4:3 are each kept as
+    // their last change, with the pclk edge after it at which the change shows.
+    localparam int FIELD_NOT_READY = 0;
+    localparam int FIELD_OUTCOME = 1;
+    localparam int SYNC_EDGE = 2;
+    localparam int OUTCOME_EDGE = 5;
+    localparam longint CLOSE_PS = 250;
+    localparam int READY_RESET_FALL = 0;
+    localparam int READY_MBIST_FALL = 1;
+    localparam int READY_RISE = 2;
+    localparam int ENTRY_SPAN_EDGES = 10;
+
+    bit status_exact = 1'b0;
+    logic [1:0] change_from [2];
+    logic [1:0] change_to [2];
+    longint change_ps [2];
+    int change_edge [2];
+    int ready_hits [3][PHASE_BINS] = '{default: '{default: 0}};
+    int ready_runs = 0;
+    longint in_ready_rise_ps = 0;
+    longint clk_edge_ps = 0;
+    longint clk_period_ps = 0;
+
+    always @(posedge clk) begin
+        longint now;
+        now = now_ps();
+        clk_period_ps = now - clk_edge_ps;
+        clk_edge_ps = now;
+    end
+
+    always @(posedge in_ready) in_ready_rise_ps = now_ps();
+
+    bit done_barred = 1'b0;
+
+    always @(posedge mbist_done) begin
+        if (done_barred) begin
+            fail("mbist_done rose after mbist_en fell during rst_n");
+        end
+    end
+
+    task automatic hold_status(input logic not_ready, input logic [4:0] outcome);
+        change_from = '{{1'b0, not_ready}, outcome[4:3]};
+        change_to = change_from;
+        change_ps = '{0, 0};
+        change_edge = '{0, 0};
+    endtask
+
+    // a repeat of the value that is already on its way changes nothing
+    task automatic expect_change(input int field, input logic [1:0] value, input longint at_ps,
+                                 input int edge_number);
+        if (value == change_to[field]) begin
+            return;
+        end
+        if (pclk_edges(change_ps[field], at_ps) < 64'(change_edge[field] + 2)) begin
+            fail("two STATUS changes too close together for an exact check");
+        end
+        change_from[field] = change_to[field];
+        change_to[field] = value;
+        change_ps[field] = at_ps;
+        change_edge[field] = edge_number;
+    endtask
+
+    function automatic bit field_allows(input int field, input longint setup_end_ps, input logic [1:0] value);
+        longint edges;
+        longint first_ps;
+        bit close;
+        edges = pclk_edges(change_ps[field], setup_end_ps);
+        first_ps = pclk_origin_ps + ((change_ps[field] - pclk_origin_ps) / PCLK_PS + 1) * PCLK_PS;
+        close = first_ps - change_ps[field] <= CLOSE_PS;
+        if (edges <= 64'(change_edge[field])) begin
+            return value == change_from[field];
+        end
+        if (edges == 64'(change_edge[field] + 1) && close) begin
+            return value == change_from[field] || value == change_to[field];
+        end
+        return value == change_to[field];
+    endfunction
+
+    task automatic check_status_read(input longint setup_end_ps, input logic [31:0] value);
+        race_reads++;
+        if ((value & 32'hFFFF_FFE5) != 0 || !field_allows(FIELD_NOT_READY, setup_end_ps, {1'b0, value[1]})
+                || !field_allows(FIELD_OUTCOME, setup_end_ps, value[4:3])) begin
+            fail($sformatf("STATUS reads %h at pclk edge %0d after bit 1 went from %0d to %0d and edge %0d after bits 4:3 went from %b to %b",
+                           value, pclk_edges(change_ps[FIELD_NOT_READY], setup_end_ps), change_from[FIELD_NOT_READY][0],
+                           change_to[FIELD_NOT_READY][0], pclk_edges(change_ps[FIELD_OUTCOME], setup_end_ps),
+                           change_from[FIELD_OUTCOME], change_to[FIELD_OUTCOME]));
+        end
+    endtask
+
+    // bins 0 to 19 are 1 ns steps of the pclk phase at a change, and bins 20
+    // to 39 the same with the reads one pclk cycle later
+    function automatic int change_bin(input longint at_ps);
+        longint first_edge;
+        first_edge = (at_ps - pclk_origin_ps) / PCLK_PS + 1;
+        return int'((at_ps - pclk_origin_ps) % PCLK_PS / 1000) + 20 * int'(((race_setup_edge - first_edge) % 2 + 2) % 2);
+    endfunction
+
+    task automatic start_exact_reads(input logic [4:0] outcome);
+        while (apb_busy) begin
+            after_pclk(1);
+        end
+        hold_status(1'b0, outcome);
+        status_exact = 1'b1;
+        race_parity = -1;
+        race_watching = 1'b1;
+        fork
+            watch_status();
+        join_none
+        after_pclk(6);
+    endtask
+
+    task automatic stop_exact_reads();
+        after_pclk(RACE_TAIL_PCLK);
+        race_watching = 1'b0;
+        wait (!race_reading);
+        status_exact = 1'b0;
+    endtask
+
+    // the ready flag rises one cycle before in_ready
+    task automatic expect_ready();
+        longint deadline;
+        deadline = cycle + 4 * INIT_CYCLES;
+        while (!in_ready) begin
+            @(posedge clk);
+            if (cycle > deadline) begin
+                fail("in_ready did not rise after initialisation");
+            end
+        end
+        expect_change(FIELD_NOT_READY, 2'b00, in_ready_rise_ps - clk_period_ps, SYNC_EDGE);
+        #1;
+    endtask
+
+    // entry edges 4 and 5
+    task automatic expect_entry();
+        repeat (4) @(posedge clk);
+        if (rst_n) begin
+            expect_change(FIELD_OUTCOME, 2'b00, now_ps(), SYNC_EDGE);
+        end
+        @(posedge clk);
+        if (rst_n) begin
+            expect_change(FIELD_NOT_READY, 2'b01, now_ps(), SYNC_EDGE);
+        end
+    endtask
+
+    // one fall of the ready flag aimed at a phase bin, and the rise after it
+    task automatic ready_race(input logic [15:0] argument, input logic [39:0] data);
+        int target;
+        int tries;
+        bit by_mbist;
+        longint fall_ps;
+        longint first_edge;
+        by_mbist = (argument & READY_BY_MBIST) != 0;
+        target = int'(data[7:0]);
+        start_exact_reads(5'h00);
+        if (!in_ready) begin
+            fail("a ready race needs in_ready high");
+        end
+
+        if (by_mbist) begin
+            tries = 0;
+            forever begin
+                @(posedge clk);
+                fall_ps = now_ps() + 5 * clk_period_ps;
+                if ((fall_ps - pclk_origin_ps) % PCLK_PS / 1000 == target % 20) begin
+                    break;
+                end
+                tries++;
+                if (tries > 100) begin
+                    fail($sformatf("no clk edge gives pclk phase bin %0d", target));
+                end
+            end
+            first_edge = (fall_ps - pclk_origin_ps) / PCLK_PS + 1;
+            race_parity = int'((first_edge + target / 20) % 2);
+            #1;
+            mbist_en = 1'b1;
+            fork
+                expect_entry();
+            join_none
+            repeat (3) @(posedge clk);
+            #1;
+            if (!in_ready) begin
+                fail("in_ready fell before edge 4 of the MBIST entry");
+            end
+            @(posedge clk);
+            #1;
+            if (in_ready) begin
+                fail("in_ready high after edge 4 of the MBIST entry");
+            end
+            repeat (ENTRY_SPAN_EDGES - 4) @(posedge clk);
+            #1;
+            mbist_en = 1'b0;
+        end else begin
+            @(posedge pclk);
+            first_edge = (now_ps() - pclk_origin_ps) / PCLK_PS + 1;
+            race_parity = int'((first_edge + target / 20) % 2);
+            #(real'(target % 20) + 0.5);
+            fall_ps = now_ps();
+            rst_n = 1'b0;
+            expect_change(FIELD_NOT_READY, 2'b01, fall_ps, SYNC_EDGE);
+            #(MIN_RESET_NS);
+            rst_n = 1'b1;
+        end
+
+        expect_ready();
+        stop_exact_reads();
+        ready_hits[by_mbist ? READY_MBIST_FALL : READY_RESET_FALL][change_bin(fall_ps)]++;
+        ready_hits[READY_RISE][change_bin(change_ps[FIELD_NOT_READY])]++;
+        ready_runs++;
+    endtask
+
+    task automatic ready_coverage(input logic [15:0] argument, input logic [39:0] data);
+        int fall;
+        int first;
+        int last;
+        int missed;
+        int risen;
+        string seen;
+        fall = (argument & READY_BY_MBIST) != 0 ? READY_MBIST_FALL : READY_RESET_FALL;
+        first = int'(data[7:0]);
+        last = int'(data[15:8]);
+        missed = 0;
+        risen = 0;
+        seen = "";
+        for (int bin = first; bin <= last; bin++) begin
+            if (ready_hits[fall][bin] == 0) begin
+                $display("no fall of the ready flag in pclk phase bin %0d", bin);
+                missed++;
+            end
+            if (ready_hits[READY_RISE][bin] > 0) begin
+                risen++;
+                seen = {seen, $sformatf(" %0d", bin)};
+            end
+        end
+        $display("%0d falls and rises of the ready flag, %0d STATUS reads; rises met %0d bins:%s", ready_runs,
+                 race_reads, risen, seen);
+        if (missed > 0) begin
+            fail($sformatf("%0d pclk phase bins not covered", missed));
+        end
+    endtask
+
+    // rst_n during an MBIST run, at an entry edge or some cycles after done
+    task automatic mbist_reset(input logic [15:0] argument, input logic [39:0] data);
+        int cycles;
+        bit after_done;
+        bit drop;
+        longint reset_ps;
+        longint restart_ps;
+        longint done_ps;
+        cycles = int'(data[15:0]);
+        after_done = (argument & MBIST_AFTER_DONE) != 0;
+        drop = (argument & MBIST_DROP_IN_RESET) != 0;
+        if (race_span_ps == 0) begin
+            fail("an MBIST reset needs the run's length from an earlier run");
+        end
+        start_exact_reads(data[28:24]);
+        race_parity = int'(data[32]);
+        after_pclk(2);
+
+        @(posedge clk);
+        #1;
+        mbist_fault = (argument & MBIST_FIRST_FAIL) != 0;
+        mbist_en = 1'b1;
+        fork
+            expect_entry();
+        join_none
+        if (after_done) begin
+            @(posedge mbist_done);
+            mbist_done_seen = 1'b1;
+            @(posedge clk);
+            expect_change(FIELD_OUTCOME, mbist_fault ? 2'b11 : 2'b01, now_ps(), OUTCOME_EDGE);
+        end
+        repeat (cycles) @(posedge clk);
+        #1;
+        if (mbist_done !== after_done) begin
+            fail($sformatf("mbist_done %b just before rst_n", mbist_done));
+        end
+
+        // reset with mbist_en high
+        rst_n = 1'b0;
+        reset_ps = now_ps();
+        mbist_done_seen = 1'b0;
+        expect_change(FIELD_OUTCOME, 2'b00, reset_ps, SYNC_EDGE);
+        expect_change(FIELD_NOT_READY, 2'b01, reset_ps, SYNC_EDGE);
+        #0.1;
+        if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+            fail("mbist_done or mbist_fail high with rst_n asserted");
+        end
+        #(MIN_RESET_NS / 2);
+        if (drop) begin
+            mbist_en = 1'b0;
+        end
+        #(MIN_RESET_NS / 2);
+        rst_n = 1'b1;
+        @(posedge clk);
+        restart_ps = now_ps();
+
+        if (drop) begin
+            done_barred = 1'b1;
+            expect_ready();
+            done_barred = 1'b0;
+        end else begin
+            // edge 1 of the new entry is the third clk edge with rst_n high
+            mbist_fault = (argument & MBIST_EXPECT_FAIL) != 0;
+            @(posedge mbist_done);
+            done_ps = now_ps();
+            if (done_ps - restart_ps != race_span_ps + clk_period_ps) begin
+                fail($sformatf("mbist_done %0d ps after the first clk edge with rst_n high, expected %0d",
+                               done_ps - restart_ps, race_span_ps + clk_period_ps));
+            end
+            mbist_done_seen = 1'b1;
+            @(posedge clk);
+            expect_change(FIELD_OUTCOME, mbist_fault ? 2'b11 : 2'b01, now_ps(), OUTCOME_EDGE);
+            after_clk(20);
+            mbist_done_seen = 1'b0;
+            mbist_en = 1'b0;
+            expect_ready();
+        end
+        stop_exact_reads();
+        mbist_fault = 1'b0;
+        race_runs++;
     endtask
 
     // back-to-back STATUS reads from the first pclk cycle after a reset
@@ -1159,6 +1492,9 @@ module fail_merger_tb;
                 end
                 OP_MBIST_RACE: mbist_race(argument, data);
                 OP_RACE_COVERAGE: race_coverage(argument, data);
+                OP_READY_RACE: ready_race(argument, data);
+                OP_READY_COVERAGE: ready_coverage(argument, data);
+                OP_MBIST_RESET: mbist_reset(argument, data);
                 OP_STATUS_TRAIN: begin
                     while (apb_busy) begin
                         after_pclk(1);

@@ -29,6 +29,7 @@ OUT_STALLS = 3
 DRAIN_BURST = 0x45
 FAULT_ARM = 0x32
 RACE_COVERAGE = 0x34
+READY_COVERAGE = 0x36
 STATUS_TRAIN = 0x25
 
 # measurement numbers, as printed by the bench
@@ -86,6 +87,11 @@ class Case:
     def mbist_race(self, flags, bin_number, delay_ps):
         previous = predict(self).outcome
         self.op(Op.MBIST_RACE, flags, (bin_number << 32) | (previous << 24) | delay_ps)
+
+    # rst_n during an MBIST run, at an entry edge or a number of cycles after done
+    def mbist_reset(self, flags, cycles, parity):
+        previous = predict(self).outcome
+        self.op(Op.MBIST_RESET, flags, (parity << 32) | (previous << 24) | cycles)
 
     # apb
     def write(self, offset, value, flags=0):
@@ -1104,10 +1110,71 @@ def races():
         race("race_pulse_" + part, 22, fm.MBIST_END_BY_RESET, bins, RESET_PULSE_PS)
 
 
+# traffic after the last reset, with an empty map
+def first_window(case, count):
+    case.read(fm.STATUS)
+    case.records((address, case.step()) for address in case.fresh(count))
+    case.marker(flags=fm.SEND_TIMED)
+    case.wait_windows(1)
+    case.read_counters()
+
+
+# STATUS bit 1 against the core's ready flag. Each session aims the fall, by
+# rst_n or by an MBIST entry that mbist_en ends before done, at one of the 40
+# bins, and the initialisation after it gives a rise at the phase it meets.
+def ready_race(name, seed, flags):
+    case = Case(name, seed)
+    case.start()
+    case.wait_pclk(READY_SEEN_PCLK)
+    for bin_number in range(PHASE_BINS):
+        case.op(Op.READY_RACE, flags, bin_number)
+    case.op(READY_COVERAGE, flags, (PHASE_BINS - 1) << 8)
+    first_window(case, 20)
+    case.write_files()
+
+
+def ready_races():
+    ready_race("ready_reset", 24, 0)
+    ready_race("ready_mbist", 25, fm.READY_BY_MBIST)
+
+
+# rst_n during MBIST with mbist_en held high, run with +sram_fault_ns=0
+# +sram_fault_stride=2 like the races. A session is one BIST_EN rise, and the
+# even sessions fail. The first run measures the run's length.
+def mbist_reset():
+    case = Case("mbist_reset", 23)
+    case.start()
+    case.mbist_race(fm.MBIST_EXPECT_FAIL | fm.MBIST_ANY_PHASE, 0, MBIST_FALL_PS)
+    session = 1
+
+    # rst_n at entry edges before and after BIST_EN rises, and in March C-
+    for index, edge in enumerate((2, 4, 6, 8, 2500)):
+        if edge > 7:
+            session += 1
+        flags = fm.MBIST_EXPECT_FAIL if session % 2 == 0 else 0
+        case.mbist_reset(flags, edge, index % 2)
+        session += 1
+
+    # rst_n 100 cycles after done, with the outcome shown
+    first = fm.MBIST_FIRST_FAIL if session % 2 == 0 else 0
+    flags = fm.MBIST_EXPECT_FAIL if (session + 1) % 2 == 0 else 0
+    case.mbist_reset(first | flags | fm.MBIST_AFTER_DONE, 100, 0)
+    session += 2
+
+    # mbist_en falls while rst_n is low, in March C- and after done
+    case.mbist_reset(fm.MBIST_DROP_IN_RESET, 2500, 1)
+    session += 1
+    first = fm.MBIST_FIRST_FAIL if session % 2 == 0 else 0
+    case.mbist_reset(first | fm.MBIST_AFTER_DONE | fm.MBIST_DROP_IN_RESET, 100, 0)
+
+    first_window(case, 40)
+    case.write_files()
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for generate in (workload, slice_rate, latency, windows, overflow, apb, mbist,
-                     reset_core, reset_apb, reset_min, blocks, backlog, races):
+                     reset_core, reset_apb, reset_min, blocks, backlog, races, ready_races, mbist_reset):
         generate()
 
 
