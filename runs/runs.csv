@@ -40,3 +40,5 @@ make-signoff-1/fail_merger,fail_merger,signoff,0.178,,0.014,0,0,710907,14991c9
 fail_merger/release-1,fail_merger,signoff,0.178,,0.014,0,0,710907,14991c9
 hash_slice/release-1,hash_slice,signoff,0.019,,0.048,0,0,613550,2c3177d
 fail_merger/14-change1,fail_merger,change,0.180,0.000,0.002,0,0,710907,62d4c6e
+make-signoff-2/hash_slice,hash_slice,signoff,0.019,,0.048,0,0,613550,5978ba7
+make-signoff-2/fail_merger,fail_merger,signoff,0.180,,0.014,0,0,710907,5978ba7

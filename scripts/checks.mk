@@ -202,7 +202,9 @@ integration-tables:
 	        > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
 	done
 	$(PYTHON_EXE) scripts/integration_tables.py --run "$(RUN)" --commit "$(COMMIT)" --signoff $(dir $(TOP_SIGNOFF)) \
-	    --checks $(CHECKS) --clock-insertion $(INSERTION_DIR)
+	    --checks $(CHECKS) --clock-insertion $(INSERTION_DIR) \
+	    --top-lef $(CHANGE_BUILD)/views/fail_merger.lef --top-chains $(CHANGE_BUILD)/scan_chains.txt \
+	    --top-spares $(CHANGE_BUILD)/spare_cells.csv
 
 # release 1.0's GDS against a copy with one Metal1 box added, a mask the change may not touch
 fault-mask_list:

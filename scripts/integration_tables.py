@@ -364,13 +364,14 @@ for level, path in (("fail_merger", args.top_spares), ("hash_slice", args.slice_
             found = need(re.match(r"spare_(\d+)_", entry["instance"]), "spare group name", path)
             groups.setdefault(found.group(1), []).append(entry["master"])
     report = check_report(level, "spare_cells.rpt")
-    found = need(re.search(r"windows\s+(\d+) of (\d+) windows of ([\d.]+) x ([\d.]+) um hold a group, (\d+) covered by "
-                           r"macros, (\d+) without rows, (\d+) lack one", source(report)), "window line", report)
-    served, total, step_x, step_y, covered, empty, lacking = found.groups()
+    found = need(re.search(r"windows\s+(\d+) of (\d+) windows of ([\d.]+) x ([\d.]+) um hold an unused group, "
+                           r"(\d+) used by the change, (\d+) covered by macros, (\d+) without rows, (\d+) lack one",
+                           source(report)), "window line", report)
+    served, total, step_x, step_y, used, covered, empty, lacking = found.groups()
     rows.append([f"``{level}``", len(groups), f"{step_x} x {step_y}", int(total) - int(covered) - int(empty), served,
-                 lacking])
-table("spares", "Spare groups", ["level", "groups", "window (um)", "windows with rows", "windows holding a group",
-                                 "windows without one"], rows)
+                 used, lacking])
+table("spares", "Spare groups", ["level", "groups", "window (um)", "windows with rows", "windows holding an unused group",
+                                 "windows whose group the change used", "windows without one"], rows)
 
 text = source(args.top_def)
 rows = []

@@ -29,12 +29,11 @@ Metal5 and Via1 to Via4 change, and Metal1 only at the enclosures of changed
 Via1 cuts, 20 places of 0.255 um2 in all (`runs/fail_merger/change1_masks.txt`).
 `hash_slice` does not change.
 
-Release 1.1 is signed off on the incremental build of this session, which
-started from an empty `build/`: SIGNOFF PASS on `hash_slice` and on
-`fail_merger`, with `frozen` passed at the top, and every own check passing
-(runs/fail_merger/signoff-5.rst). One `make signoff` from an empty `build/`
-on a fresh clone of one commit has not run for release 1.1; release 1.0's
-did (runs/make-signoff-1.rst). The one target that stays unmet is the
+Release 1.1 is signed off by one `make signoff SIGNOFF_FLAGS=--record` on a
+fresh clone of commit 5978ba7, from an empty `build/` and with an empty `HOME`:
+SIGNOFF PASS on `hash_slice` and on `fail_merger`, with `frozen` passed at the
+top, and every own check passing, in 6 hours 56 minutes (runs/make-signoff-2.rst).
+The one target that stays unmet is the
 slices' SRAMs on one long edge, which would take the slice to 34%
 utilization (see the specification, section Floorplan, and
 `signoff/pending`). Worst slacks are thin but positive: hold +0.014 ns at
@@ -42,36 +41,37 @@ the top's fast corner, setup +0.019 ns on the slice's read-index path.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| change 1 made metal-only on release 1.0 | no cell added, moved, resized or removed; only Metal2 to Metal5 and Via1 to Via4 change | 0, 0, 0, 0; 22 spare cells in 5 groups, 73 nets routed again; masks in `runs/fail_merger/change1_masks.txt` | runs/fail_merger/signoff-5.rst, runs/fail_merger/14-change1.rst |
-| start of change 1 equal to release 1.0 | same database, DEF, netlist and GDS | same (GDS with its dates as zeros) | `make change1-start`, runs/fail_merger/14-change1.rst |
-| MBIST outcome in `STATUS` after `mbist_en` falls | passing and failing runs, every `pclk` phase, resets | every read 0/0 or the run's outcome | bench `test=mbist`, `race_*` extra benches, gatesim, runs/fail_merger/signoff-5.rst |
+| change 1 made metal-only on release 1.0 | no cell added, moved, resized or removed; only Metal2 to Metal5 and Via1 to Via4 change | 0, 0, 0, 0; 22 spare cells in 5 groups, 73 nets routed again; masks in `runs/fail_merger/change1_masks.txt` | runs/fail_merger/signoff-5.rst, runs/fail_merger/14-change1.rst, runs/make-signoff-2.rst, 5978ba7 |
+| start of change 1 equal to release 1.0 | same database, DEF, netlist and GDS | same (GDS with its dates as zeros) | `make change1-start`, runs/fail_merger/14-change1.rst, runs/make-signoff-2.rst, 5978ba7 |
+| MBIST outcome in `STATUS` after `mbist_en` falls | passing and failing runs, every `pclk` phase, resets | every read 0/0 or the run's outcome | bench `test=mbist`, `race_*` extra benches, gatesim, runs/fail_merger/signoff-5.rst, runs/make-signoff-2.rst, 5978ba7 |
+| `STATUS` bit 1 against `in_ready`, `rst_n` during MBIST | exact reads over every `pclk` phase bin that the fall reaches; resets at each entry step, in March C- and after done | every read as the interface states | extra benches `ready_reset`, `ready_mbist`, `mbist_reset`, CI of 686a6e6 |
 | new clock pins, slew at typical | 150 ps | 35.1 to 46.6 ps; worst pin of the top 134.1 ps | runs/fail_merger/14-change1.rst, runs/fail_merger/signoff-5.rst |
-| ingress rate, load rising to 40% | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, runs/make-signoff-1.rst, 14991c9 |
-| one slice saturated | 500 per 1,000 cycles | 500 | bench `test=slice_rate`, runs/make-signoff-1.rst, 14991c9 |
-| acceptance to bank write | 12 cycles at most | 9 | bench `test=latency`, runs/make-signoff-1.rst, 14991c9 |
-| marker to window-end word at 40% load | 1,738 cycles at most | 1,675 | bench `test=workload`, runs/make-signoff-1.rst, 14991c9 |
-| MBIST on the final netlist | March C- passes, an injected SRAM fault is flagged | passes at both levels | gatesim `final/test=mbist`, runs/make-signoff-1.rst, 14991c9 |
-| mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/make-signoff-1.rst, 14991c9 |
-| mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | runs/make-signoff-1.rst, 14991c9 |
-| coverage, lines and branches | 90% | slice 99.6%, 99.5%; top 98.9%, 98.5% | runs/make-signoff-1.rst, 14991c9 |
+| ingress rate, load rising to 40% | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, runs/make-signoff-2.rst, 5978ba7 |
+| one slice saturated | 500 per 1,000 cycles | 500 | bench `test=slice_rate`, runs/make-signoff-2.rst, 5978ba7 |
+| acceptance to bank write | 12 cycles at most | 9 | bench `test=latency`, runs/make-signoff-2.rst, 5978ba7 |
+| marker to window-end word at 40% load | 1,738 cycles at most | 1,675 | bench `test=workload`, runs/make-signoff-2.rst, 5978ba7 |
+| MBIST on the final netlist | March C- passes, an injected SRAM fault is flagged | passes at both levels | gatesim `final/test=mbist`, runs/make-signoff-2.rst, 5978ba7 |
+| mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/make-signoff-2.rst, 5978ba7 |
+| mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | runs/make-signoff-2.rst, 5978ba7 |
+| coverage, lines and branches | 90% | slice 99.6%, 99.5%; top 98.9%, 98.5% | runs/make-signoff-2.rst, 5978ba7 |
 | slice cells (estimate) | 16,000 | 13,512 at `STASH_DEPTH` 16 | runs/hash_slice/01-synthesis.rst |
 | top cells (estimate) | 14,000 | 20,894 | runs/fail_merger/10-first-full-pass.rst |
-| slice setup and hold, routed, every mode and corner | 0 ns | +0.019 ns, +0.048 ns | runs/make-signoff-1.rst, 14991c9 |
+| slice setup and hold, routed, every mode and corner | 0 ns | +0.019 ns, +0.048 ns | runs/make-signoff-2.rst, 5978ba7 |
 | slice insertion delay, skew | 2.7 ns, 0.6 ns | 2.032 ns, 0.437 ns | runs/make-signoff-1.rst, 14991c9 |
-| slice static IR drop at workload power | 0.6% | 0.095% (8.46 mW) | runs/make-signoff-1.rst, 14991c9 |
+| slice static IR drop at workload power | 0.6% | 0.095% (8.46 mW) | runs/make-signoff-2.rst, 5978ba7 |
 | slice utilization, outline | 52%, 1.5:1 | 52.0%, 1.492:1 | runs/hash_slice/12-outline-and-ports.rst |
-| slice die area | 1,214,000 um2 at most | 1,213,696 um2 | runs/make-signoff-1.rst, 14991c9 |
-| top die area | 7,460,000 um2 at most | 7,450,173 um2 | runs/make-signoff-1.rst, 14991c9 |
-| decap share of free row area | at least 50% | 95.1% (slice), 93.7% (top) | runs/make-signoff-1.rst, 14991c9 |
-| spare groups, one per 150 um square | every square | 42 of 42 (slice); top 115 unused and 5 used by change 1, of 120 | runs/fail_merger/signoff-5.rst |
-| top setup and hold, routed, every mode and corner | 0 ns | +0.180 ns, +0.014 ns | runs/fail_merger/signoff-5.rst |
-| flat setup and hold over both levels, every mode, both corners | 0 ns | +0.058 ns, +0.014 ns | runs/fail_merger/signoff-5.rst |
-| top insertion delay, from `clk` to the latest register | 5.1 ns | 3.844 ns | runs/make-signoff-1.rst, 14991c9 |
-| clock skew over both levels | 0.8 ns | 0.579 ns | runs/make-signoff-1.rst, 14991c9 |
-| top static IR drop at workload power | 1.0% | 0.279% (54.96 mW) | runs/fail_merger/signoff-5.rst |
+| slice die area | 1,214,000 um2 at most | 1,213,696 um2 | runs/make-signoff-2.rst, 5978ba7 |
+| top die area | 7,460,000 um2 at most | 7,450,173 um2 | runs/make-signoff-2.rst, 5978ba7 |
+| decap share of free row area | at least 50% | 95.1% (slice), 93.7% (top) | runs/make-signoff-2.rst, 5978ba7 |
+| spare groups, one per 150 um square | every square | 42 of 42 (slice); top 115 unused and 5 used by change 1, of 120 | runs/fail_merger/signoff-5.rst, runs/make-signoff-2.rst, 5978ba7 |
+| top setup and hold, routed, every mode and corner | 0 ns | +0.180 ns, +0.014 ns | runs/fail_merger/signoff-5.rst, runs/make-signoff-2.rst, 5978ba7 |
+| flat setup and hold over both levels, every mode, both corners | 0 ns | +0.058 ns, +0.014 ns | runs/fail_merger/signoff-5.rst, runs/make-signoff-2.rst, 5978ba7 |
+| top insertion delay, from `clk` to the latest register | 5.1 ns | 3.844 ns | runs/make-signoff-2.rst, 5978ba7 |
+| clock skew over both levels | 0.8 ns | 0.579 ns | runs/make-signoff-2.rst, 5978ba7 |
+| top static IR drop at workload power | 1.0% | 0.279% (54.96 mW) | runs/fail_merger/signoff-5.rst, runs/make-signoff-2.rst, 5978ba7 |
 | static drop of both levels at 1.25 times the workload's power | 2% per rail | 0.43% (VDD), 0.36% (VSS) | runs/make-signoff-1.rst, 14991c9 |
-| current density at 1.25 times the workload's power | 70% of the DC limit | 18.8% (top), 10.0% (slice) | runs/make-signoff-1.rst, 14991c9 |
-| stand-alone SDC against the project's, every mode, slow and fast | same worst setup and hold | within 0.1 ps, 12 of 12 | `make sdc-readback` after the clean build, runs/make-signoff-1.rst, runs/fail_merger/sdc-readback-1.rst, 14991c9 |
+| current density at 1.25 times the workload's power | 70% of the DC limit | 18.8% (top), 10.0% (slice) | runs/make-signoff-2.rst, 5978ba7 |
+| stand-alone SDC against the project's, every mode, slow and fast | same worst setup and hold | within 0.1 ps, 12 of 12 | `make sdc-readback` after the clean build, runs/make-signoff-2.rst, 5978ba7 |
 | top global route | no overflow | 0 overflows | runs/fail_merger/13-spare-sites-and-taps.rst, 91b818f |
 | SRAMs on one long edge of the slice | one long edge | the two short edges (not met, see the specification, section Floorplan) | `signoff/pending` |
 
@@ -80,10 +80,11 @@ records, which the window-end backlog needs (see the design review table).
 
 ## Release
 
-Release 1.1 is release 1.0 with change 1, signed off in
-runs/fail_merger/signoff-5.rst on the build of run 14
-(runs/fail_merger/14-change1.rst), flow of commits 62d4c6e to 18e2797.
-Its clean `make signoff` from one commit has not run.
+Release 1.1 is the design, constraints and flow of commit 5978ba7, which the
+clean `make signoff` of runs/make-signoff-2.rst signed off (change 1 on
+release 1.0's top, runs/fail_merger/14-change1.rst). Later commits add
+three bench tests to the top's sign-off configuration, and documents. They
+change no input of the flow's stages.
 
 Release 1.0 is the design, constraints and flow of commit 14991c9, which the
 clean `make signoff` and both release runs signed off. It stays buildable
