@@ -32,10 +32,9 @@ Via1 cuts, 20 places of 0.255 um2 in all (`runs/fail_merger/change1_masks.txt`).
 Release 1.1 is signed off by one `make signoff SIGNOFF_FLAGS=--record` on a
 fresh clone of commit 5978ba7, from an empty `build/` and with an empty `HOME`:
 SIGNOFF PASS on `hash_slice` and on `fail_merger`, with `frozen` passed at the
-top, and every own check passing, in 6 hours 56 minutes (runs/make-signoff-2.rst).
-The one target that stays unmet is the
-slices' SRAMs on one long edge, which would take the slice to 34%
-utilization (see the specification, section Floorplan, and
+top, and every own check passing, in 6 hours 56 minutes
+(runs/make-signoff-2.rst). The one target that stays unmet is the slices'
+SRAMs on one long edge, which would take the slice to 34% utilization (see the specification, section Floorplan, and
 `signoff/pending`). Worst slacks are thin but positive: hold +0.014 ns at
 the top's fast corner, setup +0.019 ns on the slice's read-index path.
 
@@ -83,8 +82,9 @@ records, which the window-end backlog needs (see the design review table).
 Release 1.1 is the design, constraints and flow of commit 5978ba7, which the
 clean `make signoff` of runs/make-signoff-2.rst signed off (change 1 on
 release 1.0's top, runs/fail_merger/14-change1.rst). Later commits add
-three bench tests to the top's sign-off configuration, and documents. They
-change no input of the flow's stages.
+three bench tests to the top's sign-off configuration, documents, and a fix
+to the generator of the integration tables. They change no input of the
+flow's stages.
 
 Release 1.0 is the design, constraints and flow of commit 14991c9, which the
 clean `make signoff` and both release runs signed off. It stays buildable
