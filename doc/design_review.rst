@@ -24,7 +24,7 @@ as stated.
      - ``windows``
    * - R2
      - At 40% load the window-end drain of 1,638 entries outlasts the ingress
-       buffering by about 1,100 cycles. Inserting during the scan instead
+       buffering by up to about 1,730 cycles. Inserting during the scan instead
        lets a displacement move an unsent entry behind the scan position.
      - high
      - Slices take no record from the marker until their scan ends. The

@@ -159,8 +159,10 @@ After power-up the block is started as follows.
    ``presetn`` low.
 #. Start ``clk`` and ``pclk``. Keep both resets low for at least 100 ns after
    both clocks run.
-#. Release ``presetn``. ``apb_ready`` stays low for three ``pclk`` cycles
-   after it rises.
+#. Release ``presetn``. ``apb_ready`` is low during the reset and until
+   edge 6, counting as edge 1 the first rising edge of ``pclk`` at which
+   ``presetn`` is high, so the first transfer completes at edge 7 at the
+   earliest (one edge later when ``presetn`` rises close to edge 1).
 #. Write the seed registers over APB if other seeds than the reset values are
    wanted. They are shadows, which the core loads during its initialisation.
 #. Release ``rst_n``. The block loads the seeds and clears its banks, which
@@ -198,8 +200,8 @@ synchroniser, so each step below may come one edge later.
      - March C- starts, 10 operations on each of 512 addresses, 5,120 cycles
        (about 45 us at 115 MHz)
    * - end
-     - at least three cycles after the last read, ``mbist_done`` rises, with
-       ``mbist_fail`` valid
+     - ``mbist_done`` rises just after edge 5,133, with ``mbist_fail``
+       valid, also in a run that a core reset restarts
 
 ``mbist_fail`` high with ``mbist_done`` means that at least one read of at
 least one SRAM differed from its expected value. From release 1.1 the outcome
@@ -207,9 +209,10 @@ of the last run also stays readable in ``STATUS`` (bits 3 and 4) after
 ``mbist_en`` falls, so software can read it after a test controller has ended
 the run. The bits show it about 110 ns after ``mbist_done`` rises and keep
 it until the next run or a core reset. The ports give no indication
-of which memory failed. Both outputs belong to the ``clk`` domain and hold
-until ``mbist_en`` falls. When it falls, ``mbist_done``, ``mbist_fail`` and the
-BIST enable fall, and the block runs its initialisation as after a core reset,
+of which memory failed. Both outputs belong to the ``clk`` domain. They fall
+with the BIST enable just after the fourth rising edge of ``clk`` at which
+``mbist_en`` is low, or the fifth when it falls close to an edge, and the
+block then runs its initialisation as after a core reset,
 with ``in_ready`` and ``out_valid`` low until it has finished. The map is then
 empty and the window number starts again at 0.
 

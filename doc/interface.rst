@@ -229,7 +229,7 @@ window, so ``in_ready`` can fall for some time after a marker once the ingress
 buffering (512 records in the FIFO and 32 in each slice queue) is full. When
 the marker is taken with no record waiting ahead of it in the FIFO or the
 queues, and ``out_ready`` is held high, the window-end word leaves within
-``max(N, 1040) + 100`` cycles of the marker's transfer on ``in_*``, where ``N``
+``1040 + 3N/4 + 100`` cycles of the marker's transfer on ``in_*``, where ``N``
 is the number of entries in the map. Records waiting ahead of the marker add
 the time they take to be folded.
 
@@ -261,11 +261,12 @@ Performance
      - 12 cycles at most
    * - marker to window-end word, ``out_ready`` high, nothing waiting ahead
        of the marker
-     - ``max(N, 1040) + 100`` cycles at most
+     - ``1040 + 3N/4 + 100`` cycles at most
 
 When words wait in the drain FIFO and ``out_ready`` is high, ``out_valid``
-stays high and one word leaves per cycle, except for one empty cycle when the
-drain restarts after a stall that filled the FIFO.
+stays high and one word leaves per cycle, except that ``out_valid`` is low for
+one cycle, three or four cycles after ``out_ready`` rises again, after each
+stall with more than three words waiting.
 
 The longest acceptance-to-write time seen since the last clear is kept in the
 ``LATENCY`` register. A record is measured only if it is taken in a cycle in
@@ -301,14 +302,15 @@ is in reset, in MBIST or initialising completes with ``apb_slverr`` high and
      - RW
      - ``pclk``
      - bit 0 ``CLEAR``: writing 1 requests a clear. Reads 1 until the clear has
-       finished. Writing 0 does nothing.
+       finished. Writing 0 does nothing. Bits 31:1 read 0.
    * - 0x004
      - ``STATUS``
      - RO
      - ``pclk``
      - bit 0 clear pending, bit 1 core not ready (in reset, in MBIST or
        initialising), bit 2 overflow (sticky since the last clear), bit 3
-       ``MBIST_DONE`` (an MBIST run has completed since the last core reset),
+       ``MBIST_DONE`` (the last MBIST run has completed, cleared at edge 4 of
+       the next run's entry and by a core reset),
        bit 4 ``MBIST_FAIL`` (that run found a fault, 0 while bit 3 is 0).
        Bits 5 to 31 read 0.
    * - 0x008
@@ -326,7 +328,8 @@ is in reset, in MBIST or initialising completes with ``apb_slverr`` high and
      - ``WINDOWS``
      - RO
      - ``clk``
-     - window-end words sent since the last clear
+     - window-end words since the last clear, each counted when it is
+       written into the drain FIFO, before it leaves on ``out_*``
    * - 0x014
      - ``OCCUPANCY``
      - RO
@@ -359,15 +362,16 @@ a core reset. The overflow bit is cleared likewise.
 ``STATUS`` bit 1 is the inverse of the core's ready flag, taken through a
 two-flop synchroniser on ``pclk``. At the end of each initialisation, after a
 core reset or an MBIST run, the flag rises one ``clk`` cycle before
-``in_ready``. Counting as edge 1
-the first rising edge of ``pclk`` after the ``clk`` edge that precedes the rise
-of ``in_ready``, bit 1 reads 0 from edge 2, or from edge 3 when that ``clk``
-edge falls close to edge 1. A read whose setup phase ends at edge 2 or earlier
-returns 1 in bit 1, and every read whose setup phase ends at edge 4 or later
-returns 0. Bit 1 therefore reads 0 only once ``in_ready`` is high, and it
-changes at the first or the second rising edge of ``pclk`` after the ``clk``
-edge at which ``in_ready`` rises. When bit 1 returns to 1 is given in Resets
-and MBIST.
+``in_ready``. Counting as edge 1 the first rising edge of ``pclk`` after the
+``clk`` edge that precedes the rise of ``in_ready``, bit 1 reads 0 from edge 2,
+or from edge 3 when that ``clk`` edge falls close to edge 1. Here and below, a
+change is close to an edge when it falls within the setup and hold window of
+the synchroniser's first flop, where either that edge or the next may be the
+one that takes it. A read whose setup phase ends at edge 2 or earlier returns 1
+in bit 1, and every read whose setup phase ends at edge 4 or later returns 0.
+Bit 1 therefore reads 0 only once ``in_ready`` is high, and it changes at the
+first or the second rising edge of ``pclk`` after the ``clk`` edge at which
+``in_ready`` rises. When bit 1 returns to 1 is given in Resets and MBIST.
 
 Seeds and hashes
 ----------------
@@ -434,23 +438,28 @@ rank and are:
      - 0xC66436CA
      - 0xA851525E
 
-Every 10-bit window of adjacent address bits gives these rows full rank, so an
-aligned block of up to 1,024 addresses spreads over all four slices and over
-every bank index.
+On each of the 23 windows of ten adjacent address bits the 20 rows have rank
+10 and the two ``SEL`` rows rank 2, so the addresses of an aligned block of up
+to 1,024 addresses have distinct parities and split evenly over the four
+slices, 256 to each.
 
 Clear
 -----
 
 Writing 1 to ``CTRL.CLEAR`` requests a clear. The clear waits for the current
 work to finish: records already in the slice queues are folded, and a window
-that is being sent is sent in full, with its window-end word. Records still in
+that is being sent is sent in full. The clear waits until that window's
+window-end word is in the drain FIFO, and the window's words leave on
+``out_*`` as usual, also after the clear has finished. Records still in
 the ingress FIFO wait and are folded after the clear, and the FIFO keeps
 taking records while it has room. The clear then loads the
 seeds, empties every bank and stash (512 cycles), and sets the counters, the
 overflow bit and the window number to zero. ``CTRL.CLEAR`` reads 0 again once
 the slices take records. A clear discards the entries of an open window, so
 software writes it after a window-end word to keep them. A second request
-while one is pending is merged with it.
+while one is pending is merged with it. A write of 1 to ``CLEAR`` while
+``STATUS`` bit 1 reads 1 is ignored and ``CTRL`` reads 0, so seeds written
+after the initialisation has copied them take effect at the next clear.
 
 Resets
 ------
@@ -477,20 +486,28 @@ until the initialisation after the reset has finished (see Registers).
 
 ``presetn`` alone returns the shadow seeds and ``CTRL`` to their reset values
 and ends any handshake with the core. The active seeds, the map and the
-counters are kept. ``apb_ready`` is low during the reset and for three
-``pclk`` cycles after it. If the core was loading seeds, it loads them again
-after the reset, so it never keeps a mixture of old and reset seeds.
+counters are kept. ``apb_ready`` is low during the reset and until edge 6,
+counting as edge 1 the first rising edge of ``pclk`` at which ``presetn`` is
+high, so the first transfer completes at edge 7 at the earliest (one edge
+later when ``presetn`` rises close to edge 1). If the core was loading seeds,
+it loads them again after the reset, so it never keeps a mixture of old and
+reset seeds. A clear whose ``CTRL`` write is followed by ``presetn`` within
+about one ``pclk`` cycle and three ``clk`` cycles may be withdrawn. A clear
+that the core has taken runs to its end, also when it still waits for a
+window, and loads the shadow seeds as they are then, their reset values.
+``CTRL`` reads 0 after ``presetn`` in both cases.
 
-The MBIST outcome in ``STATUS`` bits 3 and 4 is held in the ``clk`` domain,
-so ``rst_n`` clears it and ``presetn`` does not. ``rst_n`` clears both bits at
-the second rising edge of ``pclk`` after it is asserted, or the third when the
+The MBIST outcome in ``STATUS`` bits 3 and 4 is held in the ``clk`` domain, so
+``rst_n`` clears it and ``presetn`` does not. ``rst_n`` clears both bits at the
+second rising edge of ``pclk`` after it is asserted, or the third when the
 assertion falls close to an edge. A read in the first ``pclk`` cycle after
 ``rst_n`` rises again therefore returns 0 in both bits. ``presetn`` clears the
-bits only while it is low. Counting as edge 1 the first rising edge of
-``pclk`` at which ``presetn`` is high, the bits show the held outcome again
-from edge 7. A transfer that starts at once after ``presetn`` waits out the
-three cycles of ``apb_ready`` and returns 0 in both bits, and every transfer
-whose setup phase ends at edge 8 or later returns the outcome. When both resets are asserted together, both bits read 0 after them.
+bits only while it is low. Counting as edge 1 the first rising edge of ``pclk``
+at which ``presetn`` is high, the bits show the held outcome again from edge 7.
+A transfer that starts at once after ``presetn`` waits for ``apb_ready`` and
+returns 0 in both bits, and every transfer whose setup phase ends at edge 8 or
+later returns the outcome. When both resets are asserted together, both bits
+read 0 after them.
 
 MBIST
 -----
@@ -520,6 +537,8 @@ delays every step by one cycle.
      - the memories' BIST enable rises
    * - 9
      - March C- starts
+   * - 5,133
+     - ``mbist_done`` rises just after this edge, with ``mbist_fail`` valid
 
 ``STATUS`` bit 1 reads 1 from the second rising edge of ``pclk`` after
 ``clk`` edge 5, or from the third when edge 5 falls close to a ``pclk`` edge.
@@ -532,8 +551,9 @@ falls.
 The memories' functional enables are held low from at least one cycle before
 their BIST enable rises until one cycle after it falls. March C- runs on all 12 SRAMs in parallel.
 ``mbist_done`` rises when it has finished, with ``mbist_fail`` high if any
-read differed from its expected value. Both stay until ``mbist_en`` falls.
-When ``mbist_en`` falls, the FIFOs, queues, stashes and counters are reset and
+read differed from its expected value. Both fall just after the fourth rising
+edge of ``clk`` at which ``mbist_en`` is low, or the fifth when it falls close
+to an edge. The FIFOs, queues, stashes and counters are then reset and
 the initialisation runs as after a core reset, with ``in_ready`` and
 ``out_valid`` low until it has finished. The map is empty and the window
 number starts again at 0. The banks' contents after MBIST are never used.
@@ -542,12 +562,16 @@ The outcome of the last run stays readable in ``STATUS``: bit 3
 ``MBIST_DONE`` and bit 4 ``MBIST_FAIL``. The controller takes it from
 ``mbist_done`` and ``mbist_fail`` in the first ``clk`` cycle in which
 ``mbist_done`` is high, and keeps it after ``mbist_en`` falls and through the
-reset that ends MBIST. ``mbist_done`` stays high for at least three cycles
-after ``mbist_en`` falls, so ``mbist_en`` may fall at any time after
+reset that ends MBIST. ``mbist_en`` may therefore fall at any time after
 ``mbist_done`` has been seen high, even in the same cycle. A run that
 ``mbist_en`` ends before ``mbist_done`` rises leaves both bits 0. Edge 4 of
 the next run's entry clears the outcome, and a core reset clears it (see
 Resets).
+
+An ``mbist_en`` raised again within three cycles of its fall waits for the
+exit to finish, so the entry table and the clear of the outcome come up to
+three edges late: 3, 2 and 1 edges after a low of 1, 2 and 3 cycles. After a
+low of four cycles or more they are on time.
 
 .. list-table:: MBIST outcome in ``STATUS``
    :header-rows: 1
@@ -583,7 +607,8 @@ at which ``rst_n`` is high, or from the fourth when ``rst_n`` rises close to an
 edge. If ``mbist_en`` is still high, the run starts again from the beginning,
 with that edge as edge 1 of the MBIST entry. ``mbist_done`` then rises after a
 whole March C- run, as many cycles after edge 1 as in a run that ``mbist_en``
-starts, and ``STATUS`` shows the outcome of the new run. ``in_ready`` and
+starts (just after edge 5,133), and ``STATUS`` shows the outcome of the new
+run. ``in_ready`` and
 ``out_valid`` stay low from the assertion of ``rst_n`` until the initialisation
 after ``mbist_en`` falls has finished. Bit 1, once set by the entry or by
 ``rst_n``, reads 1 until then.
@@ -615,7 +640,7 @@ Requests that meet
    * - a marker during an initialisation
      - waits, and gives a window of the records after the initialisation
    * - a marker with no records since the last one
-     - one window-end word with entry count 0
+     - every entry of the map again, new bits clear, then the window-end word
    * - ``mbist_en`` during traffic
      - records taken up to edge 4 of the MBIST entry, and words not taken by
        then, are discarded, see MBIST
@@ -700,7 +725,10 @@ Slice interface
    * - ``sta_busy``
      - out
      - 1
-     - the slice holds a record, runs a displacement, scans or clears
+     - the slice holds a record, runs a displacement, scans or clears. It can
+       already be low in the cycle in which ``sta_retire`` pulses for the
+       last record that the slice holds, and it is when that record is
+       dropped.
    * - ``test_mode``, ``scan_en``
      - in
      - 1

@@ -220,7 +220,8 @@ Clear and initialisation
 The init and clear sequencer runs after each release of the core reset, after
 each MBIST run and for each clear. For a clear it first holds the FIFO head
 and waits until the slice queues are empty, all slices are idle (``sta_busy``
-low) and any open window has been sent with its window-end word. It then
+low) and any open window has been passed to the drain FIFO with its
+window-end word. It then
 copies the 20 seed rows, pulses ``cfg_clear``, sets the counters, the overflow
 bit and the window number to zero, waits until all slices have finished their
 512-cycle bank clear, and releases the FIFO head. After a reset or MBIST the
@@ -320,15 +321,21 @@ its 32-entry queue. The ingress therefore takes one record per cycle up to 40%
 table load (1,638 of the 4,096 bank slots) within a window.
 
 After a marker, the slices take no new record until all four have finished
-their scans. The bound on this hold-off, ``max(N, 1040) + 100`` cycles from the
+their scans. The bound on this hold-off, ``1040 + 3N/4 + 100`` cycles from the
 marker's transfer to the window-end word, is derived as follows.
 
 * A slice scans 512 index pairs at one pair every two cycles (1,024 cycles)
   and sends its 16 stash entries in between, so its scan ends within 1,040
   cycles (1,028 for an empty slice). The four slices scan in parallel.
-* The merger sends one word per cycle, and the N entries of the map need N
-  cycles. Because a slice's scan produces at most one entry per cycle, the
-  scans and the merger overlap and the longer of the two sets the time.
+* The four scans together find up to four entries per cycle, and the merger
+  sends one. An entry can leave only once its slice's scan has reached its
+  index, about two cycles per index after the marker, so entries late in the
+  index order are all found late and then leave one per cycle. One index
+  holds at most eight entries over the four slices, so all N entries can lie
+  in the last N/8 indices. They are then found from about 1,024 - N/4 cycles
+  on, and the last leaves about 1,024 + 3N/4 cycles after the marker. The 64
+  stash entries, which a scan may send as late as its end, add at most 16
+  cycles, which gives ``1040 + 3N/4``.
 * The 100 cycles cover the marker's path to the slices (4 edges), a
   displacement still running when the marker arrives (34 cycles), the drain
   buffer, merger and drain FIFO with its registered read and output stage
@@ -341,10 +348,10 @@ The bound assumes that the ingress FIFO is not backed up when the marker
 arrives. A marker queued behind a full FIFO also waits for the records ahead
 of it, up to 640 cycles more.
 
-At 40% load N = 1,638 and the hold-off lasts up to 1,738 cycles. The ingress
+At 40% load N = 1,638 and the hold-off lasts up to 2,369 cycles. The ingress
 buffering holds 512 records in the FIFO and 4 x 32 in the queues, 640 records
 in all. At the full input rate ``in_ready`` therefore falls after about 640
-cycles and stays low for up to about 1,100 cycles.
+cycles and stays low for up to about 1,730 cycles.
 
 Once the hold-off ends, the FIFO is full and the input still runs at one
 record per cycle. The distributor reads the FIFO at the same rate, and the
@@ -447,7 +454,8 @@ synchroniser, ends a counter read under way with an error, and takes a pending
 clear as done. The shadow seeds are kept and the initialisation after the
 reset copies them into the core. An APB reset alone returns the shadows and
 ``CTRL`` to their reset values and holds ``apb_ready`` low for three ``pclk``
-cycles after the release, to let the synchronised inputs settle. The
+cycles after its synchroniser has released it, to let the synchronised inputs
+settle. The
 core sees the APB reset through its synchroniser, and a seed copy under way is
 repeated after it. What software sees in each case is given in the
 *Fail-signature merger interface*, section "Resets".
@@ -489,8 +497,9 @@ sequence is:
 #. Each collar compares the read data two cycles after each read. At least
    three cycles after the last read, ``mbist_fail`` takes the OR of the eight
    fail flags (one per slice, one per FIFO macro) and ``mbist_done`` rises.
-#. When the synchronised ``mbist_en`` falls, ``mbist_done``, ``mbist_fail``
-   and BIST_EN fall, and one cycle or more later ``bist_hold`` falls.
+#. ``mbist_done``, ``mbist_fail`` and BIST_EN fall at the second ``clk``
+   edge after the synchroniser's output falls, and one cycle or more later
+   ``bist_hold`` falls.
 #. The FIFO pointers, queues, stashes and counters are reset and the
    initialisation runs as after a core reset.
 
@@ -517,9 +526,9 @@ the controller (``result_valid``, ``result_fail``). The pair loads 1 and
 that ends its first cycle, and ``mbist_fail`` does not change meanwhile. It
 clears at the edge after ``quiesce`` rises, and is reset by the
 synchronised core reset alone, so the functional reset of MBIST exit leaves
-it. ``mbist_done`` stays high for at least three cycles after the synchronised
-``mbist_en`` falls, which is longer than the one cycle that the pair needs, so
-the test controller may lower ``mbist_en`` as soon as it sees ``mbist_done``.
+it. ``mbist_done`` falls only as in step 8, later than the one cycle that the
+pair needs, so the test controller may lower ``mbist_en`` as soon as it sees
+``mbist_done``.
 
 On ``pclk`` the held valid passes a ``sync_2ff``, and its output is delayed
 by three more flops (``mbist_valid_age``). The held fail is loaded into
@@ -997,7 +1006,7 @@ the runs.
      - at most 12
    * - ``FIGURE window_end_cycles``
      - marker transfer to window-end word, ``out_ready`` high
-     - ``max(N, 1040) + 100``
+     - ``1040 + 3N/4 + 100``
 
 Mutation testing leaves these survivors, none of which any run has shown at
 the ports:

@@ -48,7 +48,7 @@ the top's fast corner, setup +0.019 ns on the slice's read-index path.
 | ingress rate, load rising to 40% | 1,000 per 1,000 cycles | 1,000 | bench `test=workload`, runs/make-signoff-2.rst, 5978ba7 |
 | one slice saturated | 500 per 1,000 cycles | 500 | bench `test=slice_rate`, runs/make-signoff-2.rst, 5978ba7 |
 | acceptance to bank write | 12 cycles at most | 9 | bench `test=latency`, runs/make-signoff-2.rst, 5978ba7 |
-| marker to window-end word at 40% load | 1,738 cycles at most | 1,675 | bench `test=workload`, runs/make-signoff-2.rst, 5978ba7 |
+| marker to window-end word at 40% load | 2,369 cycles at most (1,040 + 3N/4 + 100 at N = 1,638) | 1,675 with hashed addresses | bench `test=workload`, runs/make-signoff-2.rst, 5978ba7 |
 | MBIST on the final netlist | March C- passes, an injected SRAM fault is flagged | passes at both levels | gatesim `final/test=mbist`, runs/make-signoff-2.rst, 5978ba7 |
 | mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/make-signoff-2.rst, 5978ba7 |
 | mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | runs/make-signoff-2.rst, 5978ba7 |
