@@ -133,8 +133,8 @@ reason = "the held counter value is stable until the acknowledge, and the APB si
 
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.drn_data"]
-to = ["u_drain_fifo.in_data_q"]
+from = ["u_slice0.drn_data[57]", "u_slice0.drn_data[58]", "u_slice0.drn_data[59]", "u_slice0.drn_data[60]", "u_slice0.drn_data[61]", "u_slice0.drn_data[62]", "u_slice1.drn_data[57]", "u_slice1.drn_data[58]", "u_slice1.drn_data[59]", "u_slice1.drn_data[60]", "u_slice1.drn_data[61]", "u_slice1.drn_data[62]", "u_slice2.drn_data[57]", "u_slice2.drn_data[58]", "u_slice2.drn_data[59]", "u_slice2.drn_data[60]", "u_slice2.drn_data[61]", "u_slice2.drn_data[62]", "u_slice3.drn_data[57]", "u_slice3.drn_data[58]", "u_slice3.drn_data[59]", "u_slice3.drn_data[60]", "u_slice3.drn_data[61]", "u_slice3.drn_data[62]"]
+to = ["u_drain_fifo.in_data_q[57]", "u_drain_fifo.in_data_q[58]", "u_drain_fifo.in_data_q[59]", "u_drain_fifo.in_data_q[60]", "u_drain_fifo.in_data_q[61]", "u_drain_fifo.in_data_q[62]"]
 reason = "bits 62 to 57 of a slice's entry word are tied to zero inside the slice, so its view gives them no clock"
 
 # Release 1.1's MBIST outcome lies in spare flops, named here as its spare map names them.
