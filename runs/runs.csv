@@ -25,15 +25,15 @@ fail_merger/09-strips-and-spine,fail_merger,groute,-0.625,-11.672,-0.146,0,,,3a0
 hash_slice/12-outline-and-ports,hash_slice,final,0.019,0.000,0.047,0,,613550,e9f9256
 hash_slice/signoff-4,hash_slice,signoff,0.019,,0.048,0,2,613550,5f6e135
 hash_slice/signoff-5,hash_slice,signoff,0.019,,0.048,0,1,613550,c179894
-fail_merger/10-first-full-pass,fail_merger,final,0.346,0.000,0.027,0,,,a4fc13a
+fail_merger/10-first-full-pass,fail_merger,final-nominal-rc,0.346,0.000,0.027,0,,,a4fc13a
 fail_merger/signoff-1,fail_merger,signoff,0.202,,0.027,0,,709062,a4fc13a
-fail_merger/11-repair-and-balance,fail_merger,final,0.326,0.000,0.034,0,,710682,e69d771
+fail_merger/11-repair-and-balance,fail_merger,final-nominal-rc,0.326,0.000,0.034,0,,710682,e69d771
 fail_merger/signoff-2,fail_merger,signoff,0.177,,0.036,0,5,710682,e69d771
 hash_slice/signoff-6,hash_slice,signoff,0.019,,0.048,0,1,613550,6871be7
-fail_merger/12-repair-and-fill,fail_merger,final,0.330,0.000,0.035,0,,710858,6871be7
+fail_merger/12-repair-and-fill,fail_merger,final-nominal-rc,0.330,0.000,0.035,0,,710858,6871be7
 fail_merger/signoff-3,fail_merger,signoff,0.182,,0.033,0,1,710858,6871be7
 hash_slice/signoff-7,hash_slice,signoff,0.019,,0.048,0,0,613550,2c3177d
-fail_merger/13-spare-sites-and-taps,fail_merger,final,0.304,0.000,0.023,0,,710907,91b818f
+fail_merger/13-spare-sites-and-taps,fail_merger,final-nominal-rc,0.304,0.000,0.023,0,,710907,91b818f
 fail_merger/signoff-4,fail_merger,signoff,0.178,,0.014,0,,710907,91b818f
 make-signoff-1/hash_slice,hash_slice,signoff,0.019,,0.048,0,0,613550,14991c9
 make-signoff-1/fail_merger,fail_merger,signoff,0.178,,0.014,0,0,710907,14991c9

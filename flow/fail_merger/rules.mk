@@ -208,7 +208,7 @@ define top_final
 	    || (tail -20 $(1)/logs/6_final.log; rm -f $(1)/6_final.odb; exit 1)
 	rm -f $(1)/reports/final_modes.rpt
 	for mode in func mbist shift; do \
-	    $$(TOP_ENV) REPORTS=$(1)/reports DATABASE=$(1)/6_final.odb SPEF=$(1)/6_final.spef PREFIX=final_ MODE=$$$$mode \
+	    $$(TOP_ENV) REPORTS=$(1)/reports DATABASE=$(1)/6_final.odb PARASITICS=$(1)/6_final PREFIX=final_ MODE=$$$$mode \
 	        $$(TOP_OPENROAD) $$(TOP_FLOW)/modes.tcl > $(1)/logs/6_final_$$$$mode.log 2>&1 \
 	        || { tail -20 $(1)/logs/6_final_$$$$mode.log; exit 1; }; \
 	    sed "s/^/$$$$mode /" $(1)/reports/final_slack_$$$$mode.rpt >> $(1)/reports/final_modes.rpt; \

@@ -33,7 +33,7 @@ synthesised to 20,894 cells without buffers and ties, against the estimate of
      -
      -
      - 0 violations; 37, 4, 1 and 1 nets over the antenna ratio
-   * - final, extracted, every mode
+   * - final, every mode, nominal extraction at both corners
      - +0.346
      - +0.027
      - top registers 3.039 to 3.526 ns, slice ports 1.83 to 1.84 ns

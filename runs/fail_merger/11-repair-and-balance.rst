@@ -90,7 +90,7 @@ Run 11
      - +0.029
      - 28 buffers by repair, 11 by the extracted-wire rule; 2,075 nets
        rerouted; 0 violations after four passes; 9, 0 antenna nets
-   * - final, own extraction, every mode
+   * - final, every mode, nominal extraction at both corners
      - +0.326
      - +0.034
      - registers 3.311 to 3.806 ns, slice ports 1.85 ns

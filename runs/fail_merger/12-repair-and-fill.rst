@@ -55,12 +55,16 @@ Detailed route took 3,036, 287, 205, 1 and 0 violations; two antenna rounds
 (3 nets, 6 diodes, then none). The round left no pin over a limit and no
 clock pin over 140 ps, so no second round ran.
 
-Final stage, own extraction, every mode (``reports/final_modes.rpt``)::
+Final stage, every mode, with the nominal extraction (``6_final.spef``) read
+for the slow and the fast corner (``reports/final_modes.rpt``)::
 
     func  slow  setup wns 0.330 ns  hold wns 0.158 ns
     func  fast  setup wns 2.496 ns  hold wns 0.035 ns
     shift slow  setup wns 21.305 ns hold wns 0.158 ns
     clk at slow: 5705 register clock pins, latency 3.314 to 3.809 ns, skew 0.495 ns
+
+Sign-off, which times the corners on the slow and fast extractions, measured
+setup +0.182 ns and hold +0.033 ns on the same layout (signoff-3).
 
 The top's fill (with the refilled slice merged) reached Metal2 36.8%, Metal3
 38.8%, Metal4 39.4% over the die, lowest 800 um windows 28.0%, 28.7% and

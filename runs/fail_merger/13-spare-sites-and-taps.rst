@@ -67,7 +67,7 @@ Results
      - +0.092 before, +0.178 after
      - +0.008 before, +0.002 after
      - 33 buffers in 68 nets, 18 at loads, 1 for a clock pin; last antenna net repaired
-   * - final, own extraction, every mode
+   * - final, every mode, nominal extraction at both corners
      - +0.304
      - +0.023
      - ``clk`` registers 3.198 to 3.712 ns, skew 0.514 ns
