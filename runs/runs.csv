@@ -42,3 +42,6 @@ hash_slice/release-1,hash_slice,signoff,0.019,,0.048,0,0,613550,2c3177d
 fail_merger/14-change1,fail_merger,change,0.180,0.000,0.002,0,0,710907,62d4c6e
 make-signoff-2/hash_slice,hash_slice,signoff,0.019,,0.048,0,0,613550,5978ba7
 make-signoff-2/fail_merger,fail_merger,signoff,0.180,,0.014,0,0,710907,5978ba7
+fail_merger/15-final-corner-parasitics,fail_merger,final,0.179,0.000,0.002,0,,710907,50918f3
+fail_merger/15-final-corner-parasitics-1.1,fail_merger,final,0.180,0.000,0.002,0,,710907,50918f3
+fail_merger/signoff-6,fail_merger,signoff,0.180,,0.014,0,0,710907,50918f3

@@ -63,7 +63,7 @@ the top's fast corner, setup +0.019 ns on the slice's read-index path.
 | top die area | 7,460,000 um2 at most | 7,450,173 um2 | runs/make-signoff-2.rst, 5978ba7 |
 | decap share of free row area | at least 50% | 95.1% (slice), 93.7% (top) | runs/make-signoff-2.rst, 5978ba7 |
 | spare groups, one per 150 um square | every square | 42 of 42 (slice); top 115 unused and 5 used by change 1, of 120 | runs/fail_merger/signoff-5.rst, runs/make-signoff-2.rst, 5978ba7 |
-| top setup and hold, routed, every mode and corner | 0 ns | +0.180 ns, +0.014 ns | runs/fail_merger/signoff-5.rst, runs/make-signoff-2.rst, 5978ba7 |
+| top setup and hold, routed, every mode and corner | 0 ns | +0.180 ns, +0.014 ns | runs/fail_merger/signoff-5.rst, runs/make-signoff-2.rst, 5978ba7; runs/fail_merger/signoff-6.rst, 50918f3 |
 | flat setup and hold over both levels, every mode, both corners | 0 ns | +0.058 ns, +0.014 ns | runs/fail_merger/signoff-5.rst, runs/make-signoff-2.rst, 5978ba7 |
 | top insertion delay, from `clk` to the latest register | 5.1 ns | 3.844 ns | runs/make-signoff-2.rst, 5978ba7 |
 | clock skew over both levels | 0.8 ns | 0.579 ns | runs/make-signoff-2.rst, 5978ba7 |
@@ -83,8 +83,16 @@ Release 1.1 is the design, constraints and flow of commit 5978ba7, which the
 clean `make signoff` of runs/make-signoff-2.rst signed off (change 1 on
 release 1.0's top, runs/fail_merger/14-change1.rst). Later commits add
 three bench tests to the top's sign-off configuration, documents, and a fix
-to the generator of the integration tables. They change no input of the
-flow's stages.
+to the generator of the integration tables. They also narrow the top's
+static crossing waiver on the slices' drain bus to the 24 bits that its
+reason names, and make the top's final stage time its slow and fast corners
+on their own extractions (flow/fail_merger/modes.tcl). That file is an input
+of the final stage, which writes the same layout with it and only its timing
+reports change: run 15 rebuilt both levels from an empty build with it,
+release 1.0's start matched its fingerprint, release 1.1's mask list came out
+as committed, and the top's sign-off passed with the narrowed waiver
+(runs/fail_merger/15-final-corner-parasitics.rst,
+runs/fail_merger/signoff-6.rst).
 
 Release 1.0 is the design, constraints and flow of commit 14991c9, which the
 clean `make signoff` and both release runs signed off. It stays buildable
