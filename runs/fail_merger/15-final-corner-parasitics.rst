@@ -122,3 +122,14 @@ passed"), and the top's is runs/fail_merger/signoff-6.rst.
      - 14:49
 
 Each fill ran single-threaded, 58 and 56 minutes, side by side.
+
+The project's own checks then ran on the same build
+(``make -k check-hash_slice check-fail_merger dft liberty-readback``, 15:15 to
+15:32, rc 0) and gave the figures of make-signoff-2: flat timing setup
++0.058 ns and hold +0.014 ns in every mode, block insertion 3.844 ns and skew
+0.579 ns, current density 0 segments over 70% at both levels, decap 95.1% and
+93.7%, spare windows 42 of 42 and 115 unused with 5 used by the change (0
+lacking one), TM2 spacing, scan shift through all 14 chains, four-state
+simulation of the RTL and the netlist with 0 unknown values, and the Liberty
+read-back with every pair within 5 ps. The cut-chain and ``mbist_done``
+failing cases failed as they must.
