@@ -264,9 +264,9 @@ Performance
      - ``1040 + 3N/4 + 100`` cycles at most
 
 When words wait in the drain FIFO and ``out_ready`` is high, ``out_valid``
-stays high and one word leaves per cycle, except that ``out_valid`` is low for
-one cycle, three or four cycles after ``out_ready`` rises again, after each
-stall with more than three words waiting.
+stays high and one word leaves per cycle, except that after a stall with more
+than two words waiting ``out_valid`` can be low in one cycle, the third or the
+fourth in which ``out_ready`` is high again.
 
 The longest acceptance-to-write time seen since the last clear is kept in the
 ``LATENCY`` register. A record is measured only if it is taken in a cycle in
@@ -725,10 +725,10 @@ Slice interface
    * - ``sta_busy``
      - out
      - 1
-     - the slice holds a record, runs a displacement, scans or clears. It can
-       already be low in the cycle in which ``sta_retire`` pulses for the
-       last record that the slice holds, and it is when that record is
-       dropped.
+     - the slice holds a record, runs a displacement, holds stash entries
+       that it has not yet tried to move back into the banks, scans or
+       clears. It can already be low in the cycle in which ``sta_retire``
+       pulses for the last record that the slice holds.
    * - ``test_mode``, ``scan_en``
      - in
      - 1

@@ -11,7 +11,8 @@ module fail_merger_tb;
     localparam int RESET_WAIT_PCLK = 8;
     localparam int MIN_RESET_NS = 100;
     localparam int LATENCY_LIMIT = 12;
-    localparam int WINDOW_FLOOR = 1040;
+    // window-end bound 1040 + 3N/4 + 100 cycles, N the window's entry count
+    localparam int WINDOW_BASE = 1040;
     localparam int WINDOW_MARGIN = 100;
     localparam real PCLK_HALF_NS = 10.0;
     localparam real WATCHDOG_NS = 4.0e6;
@@ -503,8 +504,7 @@ module fail_merger_tb;
         end
         if (timed_windows != timed_markers) begin
             elapsed = cycle - marker_cycle;
-            bound = 64'(WINDOW_MARGIN);
-            bound += received_count > WINDOW_FLOOR ? 64'(received_count) : 64'(WINDOW_FLOOR);
+            bound = 64'(WINDOW_BASE) + 64'(WINDOW_MARGIN) + (64'(received_count) * 3) / 4;
             if (marker_figure) begin
                 $display("FIGURE window_end_cycles %0d", elapsed);
             end
