@@ -16,9 +16,9 @@ SIGNOFF_JOBS ?= 6
 # every check that runs on each landing
 ci: ci-function ci-flow ci-early
 
-# lock, design description, the bench on RTL, its coverage and its mutants, at both levels
+# lock, design description, the bench on RTL, its coverage and its mutants, at both levels, and the top's planted faults
 ci-function:
-	signoff run signoff/fail_merger.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_fail_merger
+	signoff run signoff/fail_merger.toml --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_JOBS) --out build/signoff/ci_fail_merger
 	signoff run signoff/hash_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_hash_slice
 
 # constraints of every level before routing: the placed slice, and the top synthesised against the placed slice's views

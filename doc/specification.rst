@@ -975,7 +975,9 @@ in which the interface defines them. Its runs are selected by ``+test=``.
        programmed seeds.
    * - ``reset_apb``
      - ``presetn`` alone in mid-traffic, during a seed write, a counter read
-       and a pending clear.
+       and a pending clear that the core has taken. That clear runs to its
+       end without an acknowledge, and records sent after it must be folded
+       into an empty map under the reset seeds and counted from zero.
    * - ``reset_min``
      - Both resets at 100 ns, alone and together, from a random state and at
        every phase of a transfer between the clocks.

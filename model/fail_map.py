@@ -79,6 +79,11 @@ MBIST_AFTER_DONE = 0x0040
 MBIST_DROP_IN_RESET = 0x0080
 READY_BY_MBIST = 0x0100
 
+# flags of a reset, in data bits 39:32: presetn withdraws a clear that the core
+# has already taken, which runs to its end without an acknowledge and loads the
+# shadow seeds as the reset leaves them
+RESET_CLEAR_TAKEN = 0x01
+
 # STATUS bits 4:3 after an MBIST run
 OUTCOME_PASS = 0x08
 OUTCOME_FAIL = 0x18
@@ -394,6 +399,8 @@ class FailMerger:
                 self.outcome = 0
             elif opcode == Op.APB_RESET:
                 self.apb_reset()
+                if flags & RESET_CLEAR_TAKEN:
+                    self.clear(cut=False)
             elif opcode == Op.BOTH_RESET:
                 self.apb_reset()
                 self.core_reset()

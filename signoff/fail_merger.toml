@@ -203,6 +203,11 @@ fails = "bench"
 patch = "tests/faults/mbist_reset_kept.patch"
 fails = "bench"
 
+# a clear that presetn withdraws must release the ingress at its end, which the reset_apb case checks with records sent after it
+[[fault]]
+patch = "tests/faults/clear_withdrawn_held.patch"
+fails = "bench"
+
 # ports
 [[allow]]
 what = "unread_input"

@@ -143,8 +143,8 @@ class Case:
     def core_reset(self, length=150, skip=0):
         self.op(Op.CORE_RESET, length, skip)
 
-    def apb_reset(self, length=150):
-        self.op(Op.APB_RESET, length)
+    def apb_reset(self, length=150, clear_taken=False):
+        self.op(Op.APB_RESET, length, (fm.RESET_CLEAR_TAKEN << 32) if clear_taken else 0)
 
     def both_reset(self, length=150, skip=0):
         self.op(Op.BOTH_RESET, length, skip)
@@ -917,12 +917,19 @@ def reset_apb():
     case.read(fm.CTRL, fm.APB_PENDING)
     case.wait_apb()
     case.wait_pclk(4)
-    case.apb_reset()
+    case.apb_reset(clear_taken=True)
     case.read(fm.CTRL)
     case.wait_apb()
     case.out_mode(OUT_HIGH)
     case.wait_windows(2)
     case.wait_clk(1200)
+
+    # that clear has ended without an acknowledge: records flow again, under the reset seeds
+    case.records((address, 5) for address in case.fresh(20))
+    case.wait_in(2000)
+    case.read_counters()
+    case.marker(flags=fm.SEND_TIMED)
+    case.wait_windows(3)
     case.clear()
     case.read_counters()
     case.read_seeds()
@@ -932,7 +939,7 @@ def reset_apb():
     case.wait_in(2000)
     case.read_counters()
     case.marker(flags=fm.SEND_TIMED)
-    case.wait_windows(3)
+    case.wait_windows(4)
     model = case.write_files()
     if model.drops:
         raise SystemExit("reset_apb: model gives drops")

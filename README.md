@@ -115,7 +115,8 @@ The test command, which CI runs:
     make -j 3 ci
 
 It runs `signoff` on both levels for the lock, the design description, the
-bench, its coverage and its mutants, takes the slice through global placement with the flow's
+bench, its coverage and its mutants, plants each of the top's `[[fault]]` patches
+(`tests/faults`) where the bench must fail, takes the slice through global placement with the flow's
 own checks and the floorplan check, and runs `signoff run --early` on the
 placed slice and the synthesised top.
 
