@@ -1039,6 +1039,32 @@ the ports:
      - the macro holds its read data until the next read, so the register
        loads the same value.
 
+Six more one-line faults of the core's clear sequencer (``rtl/core_ctrl.sv``)
+were run outside the mutant draw, each through the twelve bench runs. Two fail
+runs: the hold left low at the start of a clear, and the dropped-request flag
+never cleared. Four pass every run. By the reasons below, the first two of
+them change no output, and the other two need a case that no run has yet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - why no run catches it
+   * - the dropped-request flag resets to 1
+     - every path to the end of a clear passes the idle state, which clears
+       the flag.
+   * - the ingress hold resets to 0
+     - the ingress FIFO takes no record until the core is ready, and the hold
+       falls in the same cycle as the ready flag rises, so nothing waits
+       behind it.
+   * - a clear that ``presetn`` withdraws ends with an acknowledge (two
+       faults: the flag never set, or the end ignoring it)
+     - the acknowledge is seen only when a new request is already waiting, and
+       then takes that request as done. No run writes ``CTRL`` again while a
+       withdrawn clear still runs, so none sees the new clear lost, for example
+       through seeds written before it that never become active.
+
 Sign-off is the ``signoff`` command, run for ``hash_slice`` and for
 ``fail_merger`` on their final layouts. The project's own scripts cover a scan
 shift simulation through every chain, a four-state simulation in which no
